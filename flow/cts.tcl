@@ -92,10 +92,10 @@ foreach gate $gates name $region_names {
 # the vertical trunk to the middle row with the input gate on it, and at the junction the
 # buffers of the west leg, the east leg and the ungated branch
 $mux setLocation $trunk_x [expr {[$core yMax] - 2 * $row}]
-set trunk_root [new_cell rx_trunk_root BUFx16f_ASAP7_75t_SL $trunk_x [expr {[$core yMax] - 4 * $row}]]
-set west_root [new_cell rx_trunk_west BUFx12f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] $trunk_y]
-set east_root [new_cell rx_trunk_east BUFx16f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] [expr {$trunk_y + $row}]]
-set free_root [new_cell rx_free_root BUFx12f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] [expr {$trunk_y - $row}]]
+set trunk_root [new_cell rx_trunk_root_buffer BUFx16f_ASAP7_75t_SL $trunk_x [expr {[$core yMax] - 4 * $row}]]
+set west_root [new_cell rx_trunk_west_buffer BUFx12f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] $trunk_y]
+set east_root [new_cell rx_trunk_east_buffer BUFx16f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] [expr {$trunk_y + $row}]]
+set free_root [new_cell rx_free_root_buffer BUFx12f_ASAP7_75t_SL [expr {$trunk_x - 3 * $dbu}] [expr {$trunk_y - $row}]]
 set trunk [odb::dbNet_create $block rx_trunk]
 set west_net [odb::dbNet_create $block rx_trunk_west]
 set east_net [odb::dbNet_create $block rx_trunk_east]
@@ -205,7 +205,7 @@ foreach entry $macro_pins {
     }
     set macro [$iterm getInst]
     set side [expr {[$macro getOrient] eq "MY" ? 3 * $dbu : -3 * $dbu}]
-    set buffer [new_cell macro_clock_$count [[$best getMaster] getName] [expr {$px + $side}] $py]
+    set buffer [new_cell macro_clock_buffer_$count [[$best getMaster] getName] [expr {$px + $side}] $py]
     set net [odb::dbNet_create $block macro_clock_$count]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -295,7 +295,7 @@ for {set pads 0} {$pads < 40} {incr pads} {
     lassign [$cell getLocation] x y
     $cell setDoNotTouch 0
     insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [pin_name $entry_pin]] \
-        -buffer_name rx_pad_${best}_$stage -net_name rx_pad_${best}_$stage \
+        -buffer_name rx_pad_${best}_$stage -net_name rx_pad_net_${best}_$stage \
         -location [list [expr {$x / double($dbu) - 2.0 * ($stage + 1)}] [expr {$y / double($dbu)}]]
     $cell setDoNotTouch 1
     dict incr stages $best

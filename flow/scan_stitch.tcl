@@ -165,7 +165,7 @@ dict for {key iterms} $tiles {
         incr sy $y
     }
     set n [llength $iterms]
-    set buffer [new_cell BUFx4_ASAP7_75t_L "scan_en_leaf_$index" [expr {$sx / $n}] [expr {$sy / $n}]]
+    set buffer [new_cell BUFx4_ASAP7_75t_L "scan_en_leaf_buffer_$index" [expr {$sx / $n}] [expr {$sy / $n}]]
     set net [odb::dbNet_create $block "scan_en_leaf_$index"]
     foreach iterm $iterms {
         $iterm disconnect
@@ -185,7 +185,7 @@ dict for {key buffers} $groups {
         incr sy $y
     }
     set n [llength $buffers]
-    set driver [new_cell BUFx8_ASAP7_75t_L "scan_en_branch_$index" [expr {$sx / $n}] [expr {$sy / $n}]]
+    set driver [new_cell BUFx8_ASAP7_75t_L "scan_en_branch_buffer_$index" [expr {$sx / $n}] [expr {$sy / $n}]]
     set net [odb::dbNet_create $block "scan_en_branch_$index"]
     foreach buffer $buffers {
         [$buffer findITerm A] connect $net
@@ -199,7 +199,7 @@ puts "scan_stitch: scan_en drives $index branch buffers and [dict size $tiles] l
 # Block the functional outputs with scan_mode, so that they stay low while the chains shift
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set pin_box [[$block findBTerm scan_mode] getBBox]
-set inverter [new_cell INVx2_ASAP7_75t_L scan_block_select [$pin_box xMin] [expr {[$core yMax] - 2 * $dbu}]]
+set inverter [new_cell INVx2_ASAP7_75t_L scan_block_inverter [$pin_box xMin] [expr {[$core yMax] - 2 * $dbu}]]
 [$inverter findITerm A] connect $scan_mode
 set select [odb::dbNet_create $block scan_block_select]
 [$inverter findITerm Y] connect $select
