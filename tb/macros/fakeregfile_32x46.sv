@@ -19,10 +19,19 @@ module fakeregfile_32x46 (
     end
   end
 
+  // Arm the check on the first edge with both ports idle, because until reset acts the enables hold power-up values
+  logic armed = 1'b0;
+
+  always @(posedge rclk) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
+  end
+
   // a read and a write of one address on one edge give undefined data
   always @(posedge rclk) begin
     if (ren_in) begin
-      assert (!(wen_in && waddr_in == raddr_in && wclk === 1'b1))
+      assert (!(armed && wen_in && waddr_in == raddr_in && wclk === 1'b1))
         else $error("%m: read and write of address %0d on one edge", raddr_in);
       rdata_out <= mem[raddr_in];
     end
