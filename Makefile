@@ -18,7 +18,7 @@ export TOP TAPS PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC
 
-.PHONY: all synth floorplan scan taps pdn place cts route gds trunk-report picture ir early check-floorplan clean FORCE
+.PHONY: all synth floorplan scan taps pdn place cts route gds trunk-report picture ir early check-floorplan check-route check-fails clean FORCE
 
 all: place picture ir
 
@@ -148,6 +148,32 @@ check-floorplan: $(BUILD)/scan.odb $(BUILD)/placed.odb
 	CHECK_STAGE=placed CHECK_DB=$(BUILD)/placed.odb CHECK_MODE=func $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(BUILD)/placed.odb CHECK_MODE=shift $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
+# Routed layout checks: wiring, supply pins, rule markers, SLVT share and slack of both modes, then the
+# floorplan check and the trunk report on the routed wires
+check-route: $(BUILD)/routed.odb
+	@failed=0; \
+	for mode in func shift; do \
+	  items=slack; \
+	  if [[ $$mode == func ]]; then items="wiring supply drc vt slack"; fi; \
+	  echo "check_route: $$items in $$mode, log in $(BUILD)/check_route_$$mode.log"; \
+	  CHECK_DB=$(BUILD)/routed.odb CHECK_MODE=$$mode CHECK_ITEMS="$$items" $(PNR) $(PNR_FLAGS) scripts/check_route.tcl \
+	    > $(BUILD)/check_route_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^check_route|rror' $(BUILD)/check_route_$$mode.log || true; \
+	  echo "check: routed layout in $$mode, log in $(BUILD)/check_floorplan_routed_$$mode.log"; \
+	  CHECK_STAGE=routed CHECK_DB=$(BUILD)/routed.odb CHECK_MODE=$$mode $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_floorplan_routed_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^check|rror' $(BUILD)/check_floorplan_routed_$$mode.log || true; \
+	done; \
+	echo "trunk_report: routed wires, log in $(BUILD)/trunk_report_routed.log"; \
+	TRUNK_DB=$(BUILD)/routed.odb TRUNK_REPORT=$(BUILD)/trunk_report_routed.txt $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl \
+	  > $(BUILD)/trunk_report_routed.log 2>&1 || failed=1; \
+	grep -E '^trunk_report|rror' $(BUILD)/trunk_report_routed.log || true; \
+	exit $$failed
+
+# Every layout check on its bad input, made from copies of the good layout
+check-fails: $(BUILD)/routed.odb $(BUILD)/scan.odb
+	PNR="$(PNR) $(PNR_FLAGS)" bash tests/check_fails.sh
+
 clean:
 	rm -rf $(BUILD)
 
@@ -172,29 +198,40 @@ function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # What continuous integration runs on every landing
-ci: unit function place ir check-floorplan scan-shift reset-check early
+ci: unit function place ir check-floorplan scan-shift reset-check early cts route gds scan-shift-routed check-fails check-route
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft
 SCAN_DB ?= $(BUILD)/placed.odb
-SCAN_NETLIST ?= $(DFT)/scan/netlist.v
+SCAN_DIR ?= $(DFT)/scan
+SCAN_NETLIST ?= $(SCAN_DIR)/netlist.v
 
-.PHONY: scan-shift reset-check
-scan-shift: $(SCAN_DB)
-	@mkdir -p $(DFT)/scan
-	@echo "scan_chains: tracing $(SCAN_DB), log in $(DFT)/scan/chains.log"
-	@SCAN_DB=$(SCAN_DB) SCAN_DIR=$(DFT)/scan $(PNR) $(PNR_FLAGS) scripts/scan_chains.tcl > $(DFT)/scan/chains.log 2>&1 \
-	  || { grep -E '^scan_chains|rror' $(DFT)/scan/chains.log; exit 1; }
-	@grep '^scan_chains' $(DFT)/scan/chains.log
-	python3 scripts/scan_shift.py prepare --chains $(DFT)/scan/chains.txt --netlist $(SCAN_NETLIST) --out $(DFT)/scan
-	@echo "scan_shift: simulating, log in $(DFT)/scan/sim.log"
-	@rm -f $(DFT)/scan/trace.txt
+.PHONY: scan-shift scan-shift-routed reset-check
+
+# Trace the chains of a database and shift through them in the simulator: $(call scan_shift,DATABASE,NETLIST,FOLDER)
+define scan_shift
+	@mkdir -p $(3)
+	@echo "scan_chains: tracing $(1), log in $(3)/chains.log"
+	@SCAN_DB=$(1) SCAN_DIR=$(3) $(PNR) $(PNR_FLAGS) scripts/scan_chains.tcl > $(3)/chains.log 2>&1 \
+	  || { grep -E '^scan_chains|rror' $(3)/chains.log; exit 1; }
+	@grep '^scan_chains' $(3)/chains.log
+	python3 scripts/scan_shift.py prepare --chains $(3)/chains.txt --netlist $(2) --out $(3)
+	@echo "scan_shift: simulating, log in $(3)/sim.log"
+	@rm -f $(3)/trace.txt
 	@start=$$(date +%s); \
-	$(call SIM_RUN,$(DFT)/scan/files.f,scan_shift_tb,1) $(SIM_GATE_FLAGS) > $(DFT)/scan/sim.log 2>&1 \
-	  || { tail -20 $(DFT)/scan/sim.log; exit 1; }; \
-	grep '^scan_shift_tb' $(DFT)/scan/sim.log; \
+	$(call SIM_RUN,$(3)/files.f,scan_shift_tb,1) $(SIM_GATE_FLAGS) > $(3)/sim.log 2>&1 \
+	  || { tail -20 $(3)/sim.log; exit 1; }; \
+	grep '^scan_shift_tb' $(3)/sim.log; \
 	echo "scan_shift: simulation took $$(( $$(date +%s) - start )) s"
-	python3 scripts/scan_shift.py check --chains $(DFT)/scan/chains.txt --out $(DFT)/scan
+	python3 scripts/scan_shift.py check --chains $(3)/chains.txt --out $(3)
+endef
+
+scan-shift: $(SCAN_DB)
+	$(call scan_shift,$(SCAN_DB),$(SCAN_NETLIST),$(SCAN_DIR))
+
+# The same on the final netlist, with the chains traced on the routed layout
+scan-shift-routed: $(BUILD)/routed.odb $(BUILD)/final.v
+	$(call scan_shift,$(BUILD)/routed.odb,$(BUILD)/final.v,$(DFT)/scan_routed)
 
 RESET_OVERRIDE ?=
 RESET_RUNS ?= rtl netlist

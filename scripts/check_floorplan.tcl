@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -73,7 +73,7 @@ set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}
 if {$stage eq "floorplan"} {
     if {abs($utilization - 62.0) > 1.0} { fail [format "utilization %.2f%%" $utilization] } else { pass [format "utilization %.2f%%" $utilization] }
 } else {
-    puts [format "check: note utilization %.2f%% with taps left out, after placement" $utilization]
+    puts [format "check: note utilization %.2f%% with taps and fill left out, at the %s stage" $utilization $stage]
 }
 
 # Macros
@@ -142,11 +142,21 @@ if {!$bad} { pass "[llength $pins] pins on the north edge: ADC, FEC, AHB, test, 
 
 # Supplies alone above M7
 set bad 0
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     if {!$supply && [$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} { fail "signal net [$net getName] uses M8 or M9"; incr bad; break }
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getName] in {M8 M9}} { fail "signal net [$net getName] uses M8 or M9"; incr bad; break }
         }
     }
     foreach swire [$net getSWires] {
@@ -158,7 +168,7 @@ foreach net [$block getNets] {
 if {!$bad} { pass "M8 and M9 carry supplies only" }
 
 # Scan chains, traced from each scan_in through flops, buffers, inverters and lock-up latches
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
     proc next_stage {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -172,9 +182,22 @@ if {$stage eq "placed"} {
                 if {$found ne ""} { return $found }
             }
             if {[string match AND2* $master]} {
-                foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-                    if {[string match scan_out* [$bterm getName]]} { return [list out [$bterm getName] NULL] }
-                }
+                set port [scan_port [[$inst findITerm Y] getNet] 0]
+                if {$port ne ""} { return [list out $port NULL] }
+            }
+        }
+        return ""
+    }
+    # The scan_out port that a net drives, through the buffers that repair puts before a port
+    proc scan_port {net depth} {
+        if {$net eq "NULL" || $depth > 8} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set port [scan_port [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+                if {$port ne ""} { return $port }
             }
         }
         return ""
@@ -232,7 +255,7 @@ foreach exception $exceptions {
 puts "check: [llength $exceptions] exceptions in $mode checked for paths"
 # Every end is timed; an asynchronous input counts as timed where a set_max_delay bounds its path.
 # Registers behind a gate held open by SE pass no rising edge in this timer, so shift is left to sign-off.
-if {$mode eq "func" && $stage eq "placed"} {
+if {$mode eq "func" && $stage in {placed routed}} {
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
     set bounded 0
     set open 0

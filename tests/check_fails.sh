@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Layout checks on their bad inputs
+set -uo pipefail
+
+pnr=${PNR:?PNR must give the layout tool command line}
+build=${BUILD_DIR:?BUILD_DIR must name the build folder}
+good_db=$build/routed.odb
+good_drc=$build/route_drc.rpt
+cases=$build/cases
+logs=$cases/logs
+rm -rf "$cases"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+declare -A status
+
+# Make a bad input; stop when a recipe does not run
+make_case() {
+  local name=$1
+  shift
+  echo "check_fails: making $name"
+  if ! "$@" > "$logs/make_$name.log" 2>&1; then
+    tail -20 "$logs/make_$name.log"
+    echo "check_fails: FAIL the recipe $name did not run"
+    echo "check_fails: $passed passed, $((failed + 1)) failed"
+    exit 1
+  fi
+  grep -E '^(route_broken|slvt_swap|floorplan_rows|text_cases):' "$logs/make_$name.log"
+}
+
+# Run one check and keep its exit status
+run() {
+  local name=$1
+  shift
+  echo "check_fails: running $name"
+  status[$name]=0
+  env "$@" > "$logs/$name.log" 2>&1 || status[$name]=$?
+}
+
+# Compare a check's end with the expected one: fail with the line, or pass with it
+expect() {
+  local name=$1 want=$2 pattern=$3
+  local line
+  line=$(grep -m1 -E -- "$pattern" "$logs/$name.log")
+  local code=${status[$name]}
+  if [[ -n $line && ( ($want == fail && $code -ne 0) || ($want == pass && $code -eq 0) ) ]]; then
+    echo "check_fails: ok   $name ($want, exit $code): $line"
+    passed=$((passed + 1))
+  else
+    echo "check_fails: FAIL $name: wanted $want with /$pattern/, got exit $code, see $logs/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+for file in "$good_db" "$good_drc" "$build/scan.odb"; do
+  if [[ ! -f $file ]]; then
+    echo "check_fails: FAIL $file is missing"
+    echo "check_fails: 0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Bad inputs from the good build
+make_case route_broken env CASE_FROM="$good_db" CASE_DIR="$cases/route" $pnr tests/cases/route_broken.tcl
+make_case slvt_swap env CASE_FROM="$good_db" CASE_DIR="$cases/slvt" $pnr tests/cases/slvt_swap.tcl
+make_case floorplan_rows env CASE_FROM="$build/scan.odb" CASE_DIR="$cases/floorplan" $pnr tests/cases/floorplan_rows.tcl
+make_case text_cases bash tests/cases/text_cases.sh "$cases/text" "$cases/route/route_drc.rpt"
+
+# Wiring and supply pins on the broken copy
+run wiring CHECK_DB="$cases/route/routed.odb" CHECK_ITEMS=wiring $pnr scripts/check_route.tcl
+expect wiring fail 'FAIL 1 of [0-9]+ signal nets with two pins or more have no routing'
+expect wiring fail 'FAIL [0-9]+ of [0-9]+ pins of routed signal nets are not reached'
+run supply CHECK_DB="$cases/route/routed.odb" CHECK_ITEMS=supply $pnr scripts/check_route.tcl
+expect supply fail 'FAIL 1 of [0-9]+ supply pins are not on a VDD or VSS net'
+
+# Rule markers: a report with markers, a recount on the broken copy, a missing and a garbled report
+run drc_report CHECK_DB="$good_db" CHECK_DRC="$cases/route/route_drc.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_report fail 'FAIL router report: [1-9][0-9]* violations'
+run drc_recount CHECK_DB="$cases/route/routed.odb" CHECK_DRC="$good_drc" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_recount fail 'FAIL recount on the layout: [1-9][0-9]* violations'
+run drc_missing CHECK_DB="$good_db" CHECK_DRC="$cases/none.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_missing fail 'FAIL no readable report'
+run drc_garbled CHECK_DB="$good_db" CHECK_DRC="$cases/text/route_drc_garbled.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_garbled fail 'FAIL .* has a line that cannot be read'
+run drc_pending CHECK_DB="$good_db" CHECK_DRC="$cases/route/route_drc.rpt" CHECK_PENDING=tests/cases/pending_routing CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_pending pass 'open router report: [1-9][0-9]* violations'
+
+# SLVT share of the swapped copy against the specification's 25%
+run slvt CHECK_DB="$cases/slvt/slvt.odb" CHECK_ITEMS=vt $pnr scripts/check_route.tcl
+expect slvt fail 'FAIL [0-9]+ cells .* SLVT [0-9.]+%, limit 25.0%'
+
+# Slack under a tighter rx_clk, with and without a pending row; a pending row without reason
+run slack CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING=tests/cases/pending_without_slack CHECK_ITEMS=slack $pnr scripts/check_route.tcl
+expect slack fail 'FAIL func ss setup worst -[0-9.]+ ps'
+run slack_pending CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING=tests/cases/pending_with_slack CHECK_ITEMS=slack $pnr scripts/check_route.tcl
+expect slack_pending pass 'open func ss setup worst -[0-9.]+ ps'
+run pending_unreadable CHECK_DB="$good_db" CHECK_PENDING=tests/cases/pending_unreadable CHECK_ITEMS=vt $pnr scripts/check_route.tcl
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 2 cannot be read'
+
+# Outline and starting utilization of the shortened floorplan; M8 on the broken routed copy
+run floorplan CHECK_STAGE=floorplan CHECK_DB="$cases/floorplan/floorplan.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
+expect floorplan fail 'FAIL core is [0-9.]+:1'
+expect floorplan fail 'FAIL utilization [0-9.]+%'
+run upper_layers CHECK_STAGE=routed CHECK_DB="$cases/route/routed.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
+expect upper_layers fail 'FAIL signal net .* uses M8 or M9'
+
+# Trunk report against a 10 ps skew limit
+run trunk TRUNK_DB="$good_db" TRUNK_REPORT="$cases/trunk_tight.txt" TRUNK_MAX_SKEW_PS=10 $pnr scripts/trunk_report.tcl
+expect trunk fail 'FAIL skew [0-9.]+ ps at SS over the limit of 10'
+
+echo "check_fails: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
