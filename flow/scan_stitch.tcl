@@ -1,25 +1,31 @@
-# Scan stitching of rx_lane by location, sourced by the placement stage
+# Scan stitching of rx_lane by clock region and location
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_ports {rx_clk host_clk hclk}
 
-# Find the functional clock port behind a clock net, through gates, buffers and the scan muxes
-proc clock_root {net depth} {
+# Find the functional clock port behind a clock net, through gates, buffers and the scan muxes,
+# and the nearest regional gate on the way ("" for none)
+proc clock_source {net depth} {
     if {$net eq "NULL" || $depth > 24} { return "" }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in $::clock_ports} { return [$bterm getName] }
+        if {[$bterm getName] in $::clock_ports} { return [list [$bterm getName] ""] }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
+        set gate [regexp {^u_clocking\..*ICG} "[plain_name $inst] [$master getName]"]
         foreach input [$inst getITerms] {
             if {![$input isInputSignal]} continue
-            if {[$master isSequential] && [[$input getMTerm] getName] ne "CLK"} continue
-            set root [clock_root [$input getNet] [expr {$depth + 1}]]
-            if {$root ne ""} { return $root }
+            set pin [[$input getMTerm] getName]
+            if {($gate || [$master isSequential]) && $pin ne "CLK"} continue
+            set found [clock_source [$input getNet] [expr {$depth + 1}]]
+            if {$found eq ""} continue
+            lassign $found root region
+            if {$gate && $region eq ""} { set region [plain_name $inst] }
+            return [list $root $region]
         }
     }
     return ""
@@ -31,38 +37,94 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Collect the scan flops with their tree and edge
+# Collect the scan flops with their tree, region and edge
 set flops {}
-set roots [dict create]
+set sources [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^SDF(H|L)x} $name -> edge]} continue
     set clock_net [[$inst findITerm CLK] getNet]
-    if {![dict exists $roots $clock_net]} {
-        dict set roots $clock_net [clock_root $clock_net 0]
+    if {![dict exists $sources $clock_net]} {
+        dict set sources $clock_net [clock_source $clock_net 0]
     }
-    set root [dict get $roots $clock_net]
-    if {$root eq ""} { error "scan_stitch: no functional clock reaches [plain_name $inst]" }
-    lappend flops [list $inst $root $edge {*}[center $inst]]
+    set source [dict get $sources $clock_net]
+    if {$source eq ""} { error "scan_stitch: no functional clock reaches [plain_name $inst]" }
+    lassign $source root region
+    if {$root ne "rx_clk"} {
+        set region $root
+    } elseif {$region eq ""} {
+        set region "rx_clk ungated"
+    }
+    lappend flops [list $inst $root $edge {*}[center $inst] $region]
 }
 set total [llength $flops]
 if {$total < $scan_chains} { error "scan_stitch: $total scan flops for $scan_chains chains" }
 
-# Order all flops along a serpentine of horizontal bands, north to south
-set core [$block getCoreArea]
-set bands [expr {max(1, int(round(sqrt($total / 12.0))))}]
-set band_height [expr {double([$core dy]) / $bands}]
-set keyed {}
+# Group the flops by the tree that will clock them: one per regional gate, the ungated rx_clk sinks, host_clk and hclk
+set regions [dict create]
 foreach flop $flops {
-    lassign $flop inst root edge x y
-    set band [expr {min($bands - 1, int(([$core yMax] - $y) / $band_height))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $flop]
+    dict lappend regions [lindex $flop 5] $flop
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+set centres [dict create]
+set falling [dict create]
+dict for {region members} $regions {
+    set sx 0.0
+    set sy 0.0
+    dict set falling $region 0
+    foreach flop $members {
+        lassign $flop inst root edge x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        if {$edge eq "L"} { dict incr falling $region }
+    }
+    set n [llength $members]
+    dict set centres $region [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    puts [format "scan_stitch: region %-34s %6d flops, %3d falling-edge, centre (%.1f, %.1f)" \
+        $region $n [dict get $falling $region] [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+}
 
-# Cut into chains of equal length; within each, falling edges first, then the rx tree, then the other trees
-set rank {rx_clk 1 host_clk 2 hclk 3}
+# Order the regions: rx_clk first, from the one with the most falling-edge flops to the nearest
+# one left each time, then the other trees in the same way
+set rx_regions [lmap region [dict keys $regions] { expr {[string match "rx_clk ungated" $region] || [string match u_clocking.* $region] ? $region : [continue]} }]
+set other_regions [lmap region [dict keys $regions] { expr {$region in $rx_regions ? [continue] : $region} }]
+set head [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict filter $falling script {region count} { expr {$region in $rx_regions} }]] 0]
+set region_order [list $head]
+foreach pool [list [lsearch -all -inline -not -exact $rx_regions $head] $other_regions] {
+    while {[llength $pool]} {
+        lassign [dict get $centres [lindex $region_order end]] lx ly
+        set best ""
+        foreach region $pool {
+            lassign [dict get $centres $region] x y
+            set distance [expr {hypot($x - $lx, $y - $ly)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $region
+                set best_distance $distance
+            }
+        }
+        lappend region_order $best
+        set pool [lsearch -all -inline -not -exact $pool $best]
+    }
+}
+puts "scan_stitch: regions in chain order: [join $region_order {, }]"
+
+# Order each region along a serpentine of horizontal bands, north to south, at the band height
+# that the whole core would get
+set core [$block getCoreArea]
+set band_height [expr {double([$core dy]) / max(1, int(round(sqrt($total / 12.0))))}]
+set ordered {}
+foreach region $region_order {
+    set north [tcl::mathfunc::max {*}[lmap flop [dict get $regions $region] { lindex $flop 4 }]]
+    set keyed {}
+    foreach flop [dict get $regions $region] {
+        lassign $flop inst root edge x y
+        set band [expr {int(($north - $y) / $band_height)}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $flop]
+    }
+    lappend ordered {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# Cut into chains of equal length; within each, falling edges first, the rest in region order
 set chains {}
 for {set k 0} {$k < $scan_chains} {incr k} {
     set first [expr {$k * $total / $scan_chains}]
@@ -70,9 +132,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set members {}
     set index 0
     foreach flop [lrange $ordered $first $last] {
-        lassign $flop inst root edge
-        set order [expr {$edge eq "L" ? 0 : [dict get $rank $root]}]
-        lappend members [list $order $index $flop]
+        lappend members [list [expr {[lindex $flop 2] eq "L" ? 0 : 1}] $index $flop]
         incr index
     }
     lappend chains [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $members]] { lindex $item 2 }]
@@ -105,14 +165,23 @@ proc new_cell {master name x y} {
 # Stitch each chain from scan_in[k] to scan_out[k]; a lock-up latch on the launching tree joins two trees
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latches 0
+set all_crossings 0
 set lengths {}
 for {set k 0} {$k < $scan_chains} {incr k} {
     set previous [port_net "scan_in\[$k\]"]
     set previous_root ""
+    set previous_region ""
     set previous_clock ""
     set count 0
+    set crossings 0
+    set chain_regions {}
     foreach flop [lindex $chains $k] {
-        lassign $flop inst root edge x y
+        lassign $flop inst root edge x y region
+        if {$region ne $previous_region} {
+            if {$previous_region ne ""} { incr crossings }
+            lappend chain_regions $region
+        }
+        set previous_region $region
         if {$previous_root ne "" && $root ne $previous_root} {
             set latch [new_cell DLLx1_ASAP7_75t_L "scan_lockup_${k}_$latches" $x $y]
             [$latch findITerm CLK] connect $previous_clock
@@ -139,10 +208,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect [port_net "scan_out\[$k\]"]
     lappend lengths $count
+    incr all_crossings $crossings
+    puts "scan_stitch: chain $k of $count flops crosses $crossings region borders: [join $chain_regions {, }]"
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts "scan_stitch: $total flops in $scan_chains chains of $shortest to $longest, $latches lock-up latches"
+puts "scan_stitch: $total flops in $scan_chains chains of $shortest to $longest, $latches lock-up latches, $all_crossings region borders crossed"
 if {$longest > (1.0 + $scan_balance) * $shortest} { error "scan_stitch: chains differ by more than [expr {100 * $scan_balance}]%" }
 
 # Buffer scan_en as a tree: one buffer per tile of enables, one driver per group of tiles
