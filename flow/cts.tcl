@@ -317,6 +317,51 @@ foreach inst [$block getInsts] {
 set means [region_means]
 puts "cts: $pads pad buffers, region means [show_means $means]; spread [format %.1f [spread $means]] ps"
 
+# Mean late latency of a clock's rising edge over some clock pins, in ps from its port
+proc clock_mean {clock sinks corner} {
+    set pattern "\\($clock \\^\\) r \\S+:(\\S+) f"
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_ports $clock] }
+    regexp $pattern $text -> start
+    set sum 0.0
+    set count 0
+    foreach iterm $sinks {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins [pin_name $iterm]] }
+        if {![regexp $pattern $text -> late]} continue
+        set sum [expr {$sum + $late - $start}]
+        incr count
+    }
+    if {$count == 0} { error "cts: no arrival of $clock at its sinks" }
+    expr {$sum / $count}
+}
+
+# Delay the host_clk and hclk trees to the mean of rx_clk. In shift scan_clk drives all three trees
+# through the muxes under their pins, and a short tree then clocks its flops early against every
+# rx_clk flop that they feed, which failed hold by up to 170 ps on the functional crossings
+set rx_mean [expr {[tcl::mathop::+ {*}[dict values [dict get $means ss]]] / [dict size [dict get $means ss]]}]
+foreach {clock mux_name} {host_clk u_clocking.u_host_mux.u_mux hclk u_clocking.u_ahb_mux.u_mux} {
+    set other_mux [$block findInst $mux_name]
+    set mux_net [[$other_mux findITerm Y] getNet]
+    set sinks [clock_sinks $mux_net]
+    lassign [$other_mux getLocation] x y
+    set tree_mean [clock_mean $clock $sinks ss]
+    set delays 0
+    set step 18.0
+    # Add stages while one more brings the tree nearer the rx_clk mean
+    while {$delays < 30 && $tree_mean + $step / 2.0 < $rx_mean} {
+        insert_buffer -buffer_cell $pad_cell -net [$mux_net getName] -buffer_name ${clock}_delay_$delays \
+            -net_name ${clock}_delay_net_$delays -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0 * ($delays + 1)}]]
+        estimate_parasitics -placement
+        set after [clock_mean $clock $sinks ss]
+        set step [expr {$after - $tree_mean}]
+        set tree_mean $after
+        incr delays
+    }
+    puts [format "cts: %s tree delayed by %d buffers to a mean of %.1f ps at SS, rx_clk %.1f ps, %.1f ps at FF" \
+        $clock $delays $tree_mean $rx_mean [clock_mean $clock $sinks ff]]
+}
+global_connect
+detailed_placement
+
 # Keep repair off every buffer of the three trees, so that the balance above stands
 set tree_cells 0
 foreach root {rx_clk host_clk hclk} {

@@ -194,6 +194,26 @@ foreach gate [$block getInsts] {
         [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [plain_name $register]]
 }
 
+# Buffer every port but the clocks, so that no port meets logic or a flop directly
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Buffer the ports that the constraints hold constant, which buffer_ports leaves out
+set clock_ports {rx_clk host_clk hclk scan_clk}
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[lsearch -exact $clock_ports [$bterm getName]] >= 0 || $net eq "NULL"} continue
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered} continue
+    lassign [on_grid [[$bterm getBBox] xMin] [expr {[$core yMax] - 2 * $row}]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_[incr added] \
+        -net_name port_net_$added -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "place: $added more ports buffered beside their pins"
+
 # Repair slew and load, legalize, then repair setup in LVT
 repair_design
 detailed_placement
