@@ -35,17 +35,26 @@ module rx_mult #(
   // add them
   assign sum = P_WIDTH'(part_low) + (P_WIDTH'(part_high) <<< LOW_WIDTH);
 
+  // Hold the product inverted. The kit's flops have only an inverted output, so the copy from
+  // sum_q, and a reader's register that copies p, then need no inverter.
   if (STAGES >= 3) begin : g_three
     logic signed [P_WIDTH-1:0] sum_q;
+    logic signed [P_WIDTH-1:0] p_inverted;
 
     always_ff @(posedge clk) begin
       sum_q <= sum;
-      p <= sum_q;
+      p_inverted <= ~sum_q;
     end
+
+    assign p = ~p_inverted;
   end else begin : g_two
+    logic signed [P_WIDTH-1:0] p_inverted;
+
     always_ff @(posedge clk) begin
-      p <= sum;
+      p_inverted <= ~sum;
     end
+
+    assign p = ~p_inverted;
   end
 
 endmodule

@@ -63,6 +63,8 @@ module rx_pteq
   logic [TAPS*46-1:0] coef_line [LOOP];
   logic [TAPS:0] sign_line [LOOP];
   logic [TAPS:0] sign_now;
+  logic [TAPS*46-1:0] coef_late;
+  logic [TAPS:0] sign_late;
 
   // update stages
   logic signed [16:0] error_real;
@@ -112,43 +114,52 @@ module rx_pteq
   // select the tail entry of the symbol
   assign tail_entry = tail_queue[tone_tag*TAIL*9 +: TAIL*9];
 
+  // Store the even stages of every delay line inverted. The kit's flops have only an inverted
+  // output, so a stage that holds the complement of the one before needs no inverter.
+  localparam bit META_LAST_INVERTED = (META - 1) % 2 == 0;
+  localparam bit LOOP_LAST_INVERTED = (LOOP - 1) % 2 == 0;
+
+  meta_t meta_late;
+
+  assign meta_late = META_LAST_INVERTED ? ~meta_q[META-1] : meta_q[META-1];
+
   // carry tone metadata to the z outputs
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < META; k++) begin
-        meta_q[k].valid <= 1'b0;
+        meta_q[k].valid <= k % 2 == 0;
       end
       z_valid <= 1'b0;
     end else begin
-      meta_q[0].valid <= tone_valid;
+      meta_q[0].valid <= ~tone_valid;
       for (int k = 1; k < META; k++) begin
-        meta_q[k].valid <= meta_q[k-1].valid;
+        meta_q[k].valid <= ~meta_q[k-1].valid;
       end
-      z_valid <= meta_q[META-1].valid;
+      z_valid <= meta_late.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    meta_q[0].index <= tone_index;
-    meta_q[0].page <= tone_page;
-    meta_q[0].freeze <= tone_freeze;
+    meta_q[0].index <= ~tone_index;
+    meta_q[0].page <= ~tone_page;
+    meta_q[0].freeze <= ~tone_freeze;
     for (int k = 1; k < META; k++) begin
-      meta_q[k].index <= meta_q[k-1].index;
-      meta_q[k].page <= meta_q[k-1].page;
-      meta_q[k].freeze <= meta_q[k-1].freeze;
+      meta_q[k].index <= ~meta_q[k-1].index;
+      meta_q[k].page <= ~meta_q[k-1].page;
+      meta_q[k].freeze <= ~meta_q[k-1].freeze;
     end
-    z_index <= meta_q[META-1].index;
-    z_page <= meta_q[META-1].page;
-    z_freeze <= meta_q[META-1].freeze;
+    z_index <= meta_late.index;
+    z_page <= meta_late.page;
+    z_freeze <= meta_late.freeze;
   end
 
   // delay the inputs to meet the coefficients
   always_ff @(posedge clk) begin
-    x_q[0] <= tone_x;
-    tail_q[0] <= tail_entry;
+    x_q[0] <= ~tone_x;
+    tail_q[0] <= ~tail_entry;
     for (int k = 1; k < 3; k++) begin
-      x_q[k] <= x_q[k-1];
-      tail_q[k] <= tail_q[k-1];
+      x_q[k] <= ~x_q[k-1];
+      tail_q[k] <= ~tail_q[k-1];
     end
   end
 
@@ -187,8 +198,8 @@ module rx_pteq
   rx_pteq_filter #(.TAPS(TAPS)) u_filter (
     .clk  (clk),
     .coef (coef_q),
-    .x    (x_q[2]),
-    .tail (tail_q[2]),
+    .x    (~x_q[2]),
+    .tail (~tail_q[2]),
     .z    (z)
   );
 
@@ -202,23 +213,26 @@ module rx_pteq
   end
 
   always_ff @(posedge clk) begin
-    coef_line[0] <= coef_q;
-    sign_line[0] <= sign_now;
+    coef_line[0] <= ~coef_q;
+    sign_line[0] <= ~sign_now;
     for (int k = 1; k < LOOP; k++) begin
-      coef_line[k] <= coef_line[k-1];
-      sign_line[k] <= sign_line[k-1];
+      coef_line[k] <= ~coef_line[k-1];
+      sign_line[k] <= ~sign_line[k-1];
     end
   end
+
+  assign coef_late = LOOP_LAST_INVERTED ? ~coef_line[LOOP-1] : coef_line[LOOP-1];
+  assign sign_late = LOOP_LAST_INVERTED ? ~sign_line[LOOP-1] : sign_line[LOOP-1];
 
   // form the tap 0 steps and the shared tail steps
   assign error_real = e[16:0];
   assign error_imag = e[33:17];
 
   always_comb begin
-    lead_real = sign_line[LOOP-1][0] ? -18'(error_real) : 18'(error_real);
-    lead_imag = sign_line[LOOP-1][0] ? -18'(error_imag) : 18'(error_imag);
-    cross_real = sign_line[LOOP-1][1] ? -18'(error_real) : 18'(error_real);
-    cross_imag = sign_line[LOOP-1][1] ? -18'(error_imag) : 18'(error_imag);
+    lead_real = sign_late[0] ? -18'(error_real) : 18'(error_real);
+    lead_imag = sign_late[0] ? -18'(error_imag) : 18'(error_imag);
+    cross_real = sign_late[1] ? -18'(error_real) : 18'(error_real);
+    cross_imag = sign_late[1] ? -18'(error_imag) : 18'(error_imag);
     step0_real = 19'(lead_real) + 19'(cross_imag);
     step0_imag = 19'(lead_imag) - 19'(cross_real);
   end
@@ -240,7 +254,7 @@ module rx_pteq
   always_ff @(posedge clk) begin
     u1_index <= e_index;
     u1_update <= e_update;
-    u1_tail_sign <= sign_line[LOOP-1][TAPS:2];
+    u1_tail_sign <= sign_late[TAPS:2];
     u1_step0_real <= step0_real >>> mu_w_q;
     u1_step0_imag <= step0_imag >>> mu_w_q;
     u1_pos_real <= 18'(error_real) >>> mu_w_q;
@@ -261,8 +275,8 @@ module rx_pteq
         step_real = u1_tail_sign[t] ? 19'(u1_neg_real) : 19'(u1_pos_real);
         step_imag = u1_tail_sign[t] ? 19'(u1_neg_imag) : 19'(u1_pos_imag);
       end
-      new_word[t][22:0] = add_sat(coef_line[LOOP-1][t*46 +: 23], step_real);
-      new_word[t][45:23] = add_sat(coef_line[LOOP-1][t*46+23 +: 23], step_imag);
+      new_word[t][22:0] = add_sat(coef_late[t*46 +: 23], step_real);
+      new_word[t][45:23] = add_sat(coef_late[t*46+23 +: 23], step_imag);
     end
   end
 

@@ -133,31 +133,47 @@ module rx_slicer
   logic start_inflight;
   logic [45:0] override_word;
 
+  // Store the even stages of every delay line inverted. The kit's flops have only an inverted
+  // output, so a stage that holds the complement of the one before needs no inverter.
+  localparam bit STAGES_LAST_INVERTED = (STAGES - 1) % 2 == 0;
+  localparam bit B_LAST_INVERTED = (B_DELAY - 1) % 2 == 0;
+  localparam bit Q_LAST_INVERTED = (Q_DELAY - 1) % 2 == 0;
+
+  logic valid_late;
+  logic [4:0] index_late;
+  logic frozen_late;
+  logic [37:0] b_late;
+  logic [1:0] q_sign_late;
+
   // carry tone metadata to the error outputs
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < STAGES; k++) begin
-        valid_q[k] <= 1'b0;
+        valid_q[k] <= k % 2 == 0;
       end
     end else begin
-      valid_q[0] <= z_valid;
+      valid_q[0] <= ~z_valid;
       for (int k = 1; k < STAGES; k++) begin
-        valid_q[k] <= valid_q[k-1];
+        valid_q[k] <= ~valid_q[k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    index_q[0] <= z_index;
-    frozen_q[0] <= z_freeze | freeze;
+    index_q[0] <= ~z_index;
+    frozen_q[0] <= ~(z_freeze | freeze);
     for (int k = 1; k < STAGES; k++) begin
-      index_q[k] <= index_q[k-1];
-      frozen_q[k] <= frozen_q[k-1];
+      index_q[k] <= ~index_q[k-1];
+      frozen_q[k] <= ~frozen_q[k-1];
     end
-    z_q[0] <= z;
-    z_q[1] <= z_q[0];
-    z_q[2] <= z_q[1];
+    z_q[0] <= ~z;
+    z_q[1] <= ~z_q[0];
+    z_q[2] <= ~z_q[1];
   end
+
+  assign valid_late = STAGES_LAST_INVERTED ? ~valid_q[STAGES-1] : valid_q[STAGES-1];
+  assign index_late = STAGES_LAST_INVERTED ? ~index_q[STAGES-1] : index_q[STAGES-1];
+  assign frozen_late = STAGES_LAST_INVERTED ? ~frozen_q[STAGES-1] : frozen_q[STAGES-1];
 
   // tone state macro
   always_ff @(posedge clk) begin
@@ -261,7 +277,7 @@ module rx_slicer
     .bq_imag    (state_q[37:22]),
     .decision   (state_q[45:38]),
     .table_word (table_q),
-    .z          (z_q[2]),
+    .z          (~z_q[2]),
     .level_real (level_real),
     .level_imag (level_imag),
     .error      (e),
@@ -270,32 +286,35 @@ module rx_slicer
     .bits_data  (bits_data)
   );
 
-  assign e_valid = valid_q[STAGES-1];
-  assign e_index = index_q[STAGES-1];
-  assign e_update = has_bits & ~frozen_q[STAGES-1];
-  assign bits_valid = valid_q[STAGES-1];
+  assign e_valid = valid_late;
+  assign e_index = index_late;
+  assign e_update = has_bits & ~frozen_late;
+  assign bits_valid = valid_late;
 
   // keep b and the signs of the previous decision
   always_ff @(posedge clk) begin
-    b_line[0] <= state_q[37:0];
-    q_sign_line[0] <= {state_q[45], state_q[41]};
+    b_line[0] <= ~state_q[37:0];
+    q_sign_line[0] <= ~{state_q[45], state_q[41]};
     for (int k = 1; k < B_DELAY; k++) begin
-      b_line[k] <= b_line[k-1];
+      b_line[k] <= ~b_line[k-1];
     end
     for (int k = 1; k < Q_DELAY; k++) begin
-      q_sign_line[k] <= q_sign_line[k-1];
+      q_sign_line[k] <= ~q_sign_line[k-1];
     end
   end
+
+  assign b_late = B_LAST_INVERTED ? ~b_line[B_DELAY-1] : b_line[B_DELAY-1];
+  assign q_sign_late = Q_LAST_INVERTED ? ~q_sign_line[Q_DELAY-1] : q_sign_line[Q_DELAY-1];
 
   // form the b steps
   assign error_real = e[16:0];
   assign error_imag = e[33:17];
 
   always_comb begin
-    lead_real = q_sign_line[Q_DELAY-1][0] ? -18'(error_real) : 18'(error_real);
-    lead_imag = q_sign_line[Q_DELAY-1][0] ? -18'(error_imag) : 18'(error_imag);
-    cross_real = q_sign_line[Q_DELAY-1][1] ? -18'(error_real) : 18'(error_real);
-    cross_imag = q_sign_line[Q_DELAY-1][1] ? -18'(error_imag) : 18'(error_imag);
+    lead_real = q_sign_late[0] ? -18'(error_real) : 18'(error_real);
+    lead_imag = q_sign_late[0] ? -18'(error_imag) : 18'(error_imag);
+    cross_real = q_sign_late[1] ? -18'(error_real) : 18'(error_real);
+    cross_imag = q_sign_late[1] ? -18'(error_imag) : 18'(error_imag);
     step_real = 19'(lead_real) + 19'(cross_imag);
     step_imag = 19'(lead_imag) - 19'(cross_real);
   end
@@ -326,10 +345,10 @@ module rx_slicer
   always_comb begin
     state_word[45:38] = u1_decision;
     if (u1_update) begin
-      state_word[18:0] = sub_sat(b_line[B_DELAY-1][18:0], u1_step_real);
-      state_word[37:19] = sub_sat(b_line[B_DELAY-1][37:19], u1_step_imag);
+      state_word[18:0] = sub_sat(b_late[18:0], u1_step_real);
+      state_word[37:19] = sub_sat(b_late[37:19], u1_step_imag);
     end else begin
-      state_word[37:0] = b_line[B_DELAY-1];
+      state_word[37:0] = b_late;
     end
   end
 
@@ -352,25 +371,25 @@ module rx_slicer
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < 3; k++) begin
-        power_valid_q[k] <= 1'b0;
+        power_valid_q[k] <= k % 2 == 0;
       end
     end else begin
-      power_valid_q[0] <= u1_valid;
-      power_valid_q[1] <= power_valid_q[0];
-      power_valid_q[2] <= power_valid_q[1];
+      power_valid_q[0] <= ~u1_valid;
+      power_valid_q[1] <= ~power_valid_q[0];
+      power_valid_q[2] <= ~power_valid_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    power_index_q[0] <= u1_index;
-    power_index_q[1] <= power_index_q[0];
-    power_index_q[2] <= power_index_q[1];
+    power_index_q[0] <= ~u1_index;
+    power_index_q[1] <= ~power_index_q[0];
+    power_index_q[2] <= ~power_index_q[1];
     square_sum_q <= square_real + square_imag;
   end
 
   // add and saturate the error power
-  assign power_write = power_valid_q[2];
-  assign power_write_index = power_index_q[2];
+  assign power_write = ~power_valid_q[2];
+  assign power_write_index = ~power_index_q[2];
   assign power_sum = {1'b0, power_q} + {13'd0, square_sum_q};
   assign power_word = power_sum[46] ? {46{1'b1}} : power_sum[45:0];
 

@@ -73,43 +73,57 @@ module rx_slicer_decide (
     .p   (fb_ir)
   );
 
+  // Store alternate stages inverted. The kit's flops have only an inverted output, so a stage that
+  // holds the complement of the one before needs no inverter. Gain and bit count are inverted in
+  // their even stages. The slicer's last z stage holds z inverted, so its flop output is z itself,
+  // and here stage 0 holds z and stage 1 its complement.
+  localparam bit NB_LAST_INVERTED = (NB_DELAY - 1) % 2 == 0;
+
+  logic [17:0] gain_late;
+  logic [2:0] nb_late;
+  logic [31:0] z_late;
+
   // hold gain, bit count and z until they are needed
   always_ff @(posedge clk) begin
-    gain_q[0] <= table_word[20:3];
-    gain_q[1] <= gain_q[0];
-    gain_q[2] <= gain_q[1];
-    nb_q[0] <= table_word[2:0];
+    gain_q[0] <= ~table_word[20:3];
+    gain_q[1] <= ~gain_q[0];
+    gain_q[2] <= ~gain_q[1];
+    nb_q[0] <= ~table_word[2:0];
     for (int k = 1; k < NB_DELAY; k++) begin
-      nb_q[k] <= nb_q[k-1];
+      nb_q[k] <= ~nb_q[k-1];
     end
     z_q[0] <= z;
-    z_q[1] <= z_q[0];
+    z_q[1] <= ~z_q[0];
   end
+
+  assign gain_late = ~gain_q[2];
+  assign nb_late = NB_LAST_INVERTED ? ~nb_q[NB_DELAY-1] : nb_q[NB_DELAY-1];
+  assign z_late = ~z_q[1];
 
   // subtract the feedback
   always_ff @(posedge clk) begin
-    u_real_q <= sat16(22'($signed(z_q[1][15:0])) - 22'(fb_rr) + 22'(fb_ii));
-    u_imag_q <= sat16(22'($signed(z_q[1][31:16])) - 22'(fb_ri) - 22'(fb_ir));
+    u_real_q <= sat16(22'($signed(z_late[15:0])) - 22'(fb_rr) + 22'(fb_ii));
+    u_imag_q <= sat16(22'($signed(z_late[31:16])) - 22'(fb_ri) - 22'(fb_ir));
   end
 
   // Apply the gain, zero-extended to a signed operand. The product is rounded
   // at bit 11, so the bits below it are not read.
   rx_mult #(.A_WIDTH(19), .B_WIDTH(16), .STAGES(3)) u_mult_gain_real (
     .clk (clk),
-    .a   ({1'b0, gain_q[2]}),
+    .a   ({1'b0, gain_late}),
     .b   (u_real_q),
     .p   ({gu_real, unused_real_low})
   );
 
   rx_mult #(.A_WIDTH(19), .B_WIDTH(16), .STAGES(3)) u_mult_gain_imag (
     .clk (clk),
-    .a   ({1'b0, gain_q[2]}),
+    .a   ({1'b0, gain_late}),
     .b   (u_imag_q),
     .p   ({gu_imag, unused_imag_low})
   );
 
   // split the bit count over the two axes
-  assign nb = (nb_q[NB_DELAY-1] == 3'd7) ? 3'd6 : nb_q[NB_DELAY-1];
+  assign nb = (nb_late == 3'd7) ? 3'd6 : nb_late;
   assign bits_real = 2'((nb + 3'd1) >> 1);
   assign bits_imag = 2'(nb >> 1);
 
@@ -123,7 +137,7 @@ module rx_slicer_decide (
     level_real <= level_r;
     level_imag <= level_i;
     error <= {error_i, error_r};
-    has_bits <= nb_q[NB_DELAY-1] != 3'd0;
+    has_bits <= nb_late != 3'd0;
     bits_count <= nb;
     bits_data <= 6'((6'(symbol_r) << bits_imag) | 6'(symbol_i));
   end
