@@ -42,7 +42,8 @@ set_clock_gating -off
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+# Write the inner stages that guide the equivalence check; the netlist stays the same
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 write_netlist $out_dir/synth.v
