@@ -255,3 +255,6 @@ reset-check: $(BUILD)/synth.v
 	  echo "reset_check: $$run took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$failed
+
+# Equivalence of the routed netlist with the RTL
+include tools/eqcheck.mk
