@@ -198,7 +198,7 @@ function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # What continuous integration runs on every landing
-ci: unit function place ir check-floorplan scan-shift reset-check early cts route gds scan-shift-routed check-fails check-route
+ci: unit function place ir check-floorplan scan-shift reset-check early cts route gds scan-shift-routed check-fails check-route equivalence
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft

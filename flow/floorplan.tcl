@@ -37,6 +37,12 @@ set row_height 0.27
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set rows [expr {int(round(sqrt($core_target / $aspect_ratio) / $row_height))}]
 set sites [expr {int(round($aspect_ratio * $rows * $row_height / $site_width))}]
+puts [format "floorplan: the cells would take a core of %.3f x %.3f um at %.0f%%" \
+    [expr {$sites * $site_width}] [expr {$rows * $row_height}] [expr {100 * $target_utilization}]]
+
+# Take the outline fixed at RTL freeze
+set rows $frozen_rows
+set sites $frozen_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2 after scan, macros %.1f um2 (%d), core %.3f x %.3f um, utilization %.2f%%" \

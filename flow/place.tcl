@@ -105,7 +105,7 @@ puts "place: after global placement"
 report_wns
 report_tns
 
-# Stitch the scan chains by location
+# Stitch the scan chains region by region, by location within each
 source flow/scan_stitch.tcl
 
 # Place the regional gates on the rx_clk trunk near the middle of their regions, each with its enable register beside it
@@ -203,6 +203,7 @@ set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[lsearch -exact $clock_ports [$bterm getName]] >= 0 || $net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
     set buffered 1
     foreach iterm [$net getITerms] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }

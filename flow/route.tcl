@@ -28,11 +28,12 @@ set_routing_layers -signal [join $signal_layers -] -clock $tree_layers
 set trunk_nets {rx_trunk rx_trunk_west rx_trunk_east}
 if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
 
-# Keep a quarter of each layer for the detailed router, a fifth of M6. At a quarter everywhere a few
-# gcell edges over the table memories stayed one track over, where the memory grid's M6 straps
-# leave the fewest tracks
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.20
+# Keep a quarter of M3 to M5 and M7 for the detailed router, a fifth of M2 and none of M6. The memory
+# grid's M6 straps already take the M6 tracks over and beside the memories, which the global router
+# counts, and any further reserve on M6 left gcell edges one track over at the memories' pin edges
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.25
 file delete -force $build/route_congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
