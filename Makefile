@@ -197,6 +197,15 @@ bench:
 function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# Every stage to GDS, the whole sign-off run, then the project's own checks; the release's
+# verdict is the sign-off run's last line, and each check below must pass too
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/rx_lane.toml -j 4 || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence || status=1; \
+	exit $$status
+
 # What continuous integration runs on every landing
 ci: unit function place ir check-floorplan scan-shift reset-check early cts route gds scan-shift-routed check-fails check-route equivalence
 
