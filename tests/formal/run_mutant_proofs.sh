@@ -1,0 +1,141 @@
+#!/usr/bin/env bash
+# Proofs for mutants that no port shows
+#
+# Usage: tests/formal/run_mutant_proofs.sh
+# STAGE_PATCH replaces the mutant given to the FFT stage proof, and INPUT_PATCH alters the
+# input unit before its proof; tests/cases holds one of each that must fail.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here="$root/tests/formal"
+build=${BUILD_DIR:-$root/build/formal}
+stage_patch=${STAGE_PATCH:-$here/mutant_part_total.patch}
+input_patch=${INPUT_PATCH:-}
+steps=${PROOF_STEPS:-24}
+
+passed=0
+failed=0
+
+record() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $2"
+  fi
+}
+
+# copy sources into a folder and apply an optional patch to the copy
+copy_sources() {
+  local dir=$1 patch_file=$2
+  shift 2
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  for name in "$@"; do
+    cp "$root/rtl/$name" "$dir/rtl/$name"
+  done
+  if [ -n "$patch_file" ]; then
+    echo "applying $patch_file in $dir"
+    if ! (cd "$dir" && patch -p0 --quiet --no-backup-if-mismatch < "$patch_file"); then
+      echo "the patch $patch_file does not apply"
+      return 1
+    fi
+    for name in "$@"; do
+      if ! cmp -s "$root/rtl/$name" "$dir/rtl/$name"; then
+        return 0
+      fi
+    done
+    echo "the patch $patch_file changed nothing"
+    return 1
+  fi
+}
+
+# The proofs pass only on yosys's own success line, so that a crash or a time-out fails them.
+run_yosys() {
+  local name=$1 script=$2
+  echo "proving $name, log in $build/$name.log"
+  if timeout 600 yosys -q -l "$build/$name.log" -s "$script" > /dev/null 2>&1 \
+      && grep -q 'Induction step proven: SUCCESS!' "$build/$name.log"; then
+    return 0
+  fi
+  grep -E 'model found for base case|Reached maximum|ERROR' "$build/$name.log" | head -n 5
+  return 1
+}
+
+mkdir -p "$build"
+
+# Stage 5 of the odd pipeline multiplies its part sum by the real part of W[32], which is 0,
+# so mutant 5 in that part sum must leave every output of the stage unchanged.
+stage_files=(rx_fft_twiddle_pkg.sv rx_mult.sv rx_fft_delay.sv rx_fft_index.sv rx_fft_cmul.sv
+  rx_fft_butterfly.sv rx_fft_stage.sv)
+
+stage_ok=0
+copy_sources "$build/stage_gold" "" "${stage_files[@]}" || stage_ok=1
+copy_sources "$build/stage_mutant" "$stage_patch" "${stage_files[@]}" || stage_ok=1
+
+if [ "$stage_ok" -eq 0 ]; then
+  read_stage() {
+    local dir=$1
+    printf 'read_slang --top stage_under_proof -G STAGE=5 -G ODD=1 --ignore-assertions --single-unit'
+    for name in "${stage_files[@]}"; do
+      printf ' %s' "$dir/rtl/$name"
+    done
+    printf ' %s\n' "$here/stage_under_proof.sv"
+    printf 'proc\nmemory\nflatten\nopt_clean\n'
+  }
+  {
+    read_stage "$build/stage_gold"
+    echo "rename stage_under_proof gold"
+    echo "design -stash gold"
+    read_stage "$build/stage_mutant"
+    echo "rename stage_under_proof gate"
+    echo "design -stash gate"
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_outputs gold gate miter"
+    echo "hierarchy -top miter"
+    # merge the logic that both copies share, which leaves the SAT problem the part sum's cone
+    echo "opt_merge"
+    echo "opt_clean"
+    echo "sat -verify -tempinduct -prove trigger 0 -set-init-zero -maxsteps $steps -show-inputs miter"
+  } > "$build/stage.ys"
+  run_yosys stage "$build/stage.ys"
+  record $? "FFT stage 5 of the odd pair with $(basename "$stage_patch")"
+else
+  record 1 "FFT stage 5 of the odd pair with $(basename "$stage_patch")"
+fi
+
+# Mutant 25 pushes the symbol queue on fft_first alone, which differs only if fft_first is
+# ever high without fft_valid.
+input_files=(rx_pkg.sv rx_input_capture.sv rx_input.sv sram_2p_64x64.sv)
+
+input_ok=0
+copy_sources "$build/input" "$input_patch" "${input_files[@]}" || input_ok=1
+
+if [ "$input_ok" -eq 0 ]; then
+  {
+    # leave the buffer's read data free
+    echo "read_verilog -sv -lib $here/macro_box.sv"
+    printf 'read_slang --top input_under_proof --ignore-assertions --single-unit'
+    for name in "${input_files[@]}"; do
+      printf ' %s' "$build/input/rtl/$name"
+    done
+    printf ' %s\n' "$here/input_under_proof.sv"
+    echo "proc"
+    echo "memory -nomap"
+    echo "flatten"
+    echo "opt_clean"
+    # take both clocks as free inputs
+    echo "clk2fflogic"
+    echo "opt_clean"
+    echo "sat -verify -tempinduct -prove first_alone 0 -set-init-zero -maxsteps $steps -show-inputs input_under_proof"
+  } > "$build/input.ys"
+  run_yosys input "$build/input.ys"
+  record $? "input unit, fft_first only with fft_valid${input_patch:+, with $(basename "$input_patch")}"
+else
+  record 1 "input unit, fft_first only with fft_valid"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
