@@ -150,7 +150,8 @@ proc port_net {name} {
             odb::dbNet_destroy $old
         }
     }
-    set net [odb::dbNet_create $::block "scan_port_$name"]
+    # Keep brackets out of the name, which a netlist would read as a bit of a bus
+    set net [odb::dbNet_create $::block "scan_port_[string map {\[ _ \] _} $name]"]
     $bterm connect $net
     return $net
 }
@@ -278,6 +279,8 @@ set blocked 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
     set data [$bterm getNet]
+    # Rename the functional net, which bears the port's name, so that no net is named like a port it is not on
+    $data rename "scan_block_data_$blocked"
     set box [$bterm getBBox]
     set gate [new_cell AND2x2_ASAP7_75t_L "scan_block_$blocked" [$box xMin] [expr {[$core yMax] - 2 * $dbu}]]
     [$gate findITerm A] connect $data
