@@ -18,7 +18,7 @@ export TOP TAPS PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC
 
-.PHONY: all synth floorplan scan taps pdn place cts route gds trunk-report picture ir early check-floorplan check-route check-fails clean FORCE
+.PHONY: all synth floorplan scan taps pdn place cts route eco gds trunk-report picture ir early check-floorplan check-route check-fails clean FORCE
 
 all: place picture ir
 
@@ -100,10 +100,20 @@ $(BUILD)/routed.odb: $(BUILD)/route.stamp
 
 $(BUILD)/routed.def: $(BUILD)/routed.odb
 
+# Hold repair of the shift mode on the routed layout
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/eco_setup.tcl flow/clocks.tcl flow/report_corners.tcl $(SDC) constraints/rx_lane_shift.sdc $(SETTINGS) FORCE
+	$(call stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	$(PNR) $(PNR_FLAGS) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/eco_setup.log
+
 # Final DEF, netlist and the merged GDS
 gds: $(BUILD)/final.gds
 
-$(BUILD)/gds.stamp: $(BUILD)/routed.odb flow/final.tcl flow/gds.py $(SETTINGS) FORCE
+$(BUILD)/gds.stamp: $(BUILD)/eco.odb flow/final.tcl flow/gds.py $(SETTINGS) FORCE
 	$(call stamp)
 
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
@@ -150,22 +160,22 @@ check-floorplan: $(BUILD)/scan.odb $(BUILD)/placed.odb
 
 # Routed layout checks: wiring, supply pins, rule markers, SLVT share and slack of both modes, then the
 # floorplan check and the trunk report on the routed wires
-check-route: $(BUILD)/routed.odb
+check-route: $(BUILD)/eco.odb
 	@failed=0; \
 	for mode in func shift; do \
 	  items=slack; \
 	  if [[ $$mode == func ]]; then items="wiring supply drc vt slack"; fi; \
 	  echo "check_route: $$items in $$mode, log in $(BUILD)/check_route_$$mode.log"; \
-	  CHECK_DB=$(BUILD)/routed.odb CHECK_MODE=$$mode CHECK_ITEMS="$$items" $(PNR) $(PNR_FLAGS) scripts/check_route.tcl \
+	  CHECK_DB=$(BUILD)/eco.odb CHECK_DRC=$(BUILD)/eco_drc.rpt CHECK_MODE=$$mode CHECK_ITEMS="$$items" $(PNR) $(PNR_FLAGS) scripts/check_route.tcl \
 	    > $(BUILD)/check_route_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^check_route|rror' $(BUILD)/check_route_$$mode.log || true; \
 	  echo "check: routed layout in $$mode, log in $(BUILD)/check_floorplan_routed_$$mode.log"; \
-	  CHECK_STAGE=routed CHECK_DB=$(BUILD)/routed.odb CHECK_MODE=$$mode $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	  CHECK_STAGE=routed CHECK_DB=$(BUILD)/eco.odb CHECK_MODE=$$mode $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 	    > $(BUILD)/check_floorplan_routed_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^check|rror' $(BUILD)/check_floorplan_routed_$$mode.log || true; \
 	done; \
 	echo "trunk_report: routed wires, log in $(BUILD)/trunk_report_routed.log"; \
-	TRUNK_DB=$(BUILD)/routed.odb TRUNK_REPORT=$(BUILD)/trunk_report_routed.txt $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl \
+	TRUNK_DB=$(BUILD)/eco.odb TRUNK_REPORT=$(BUILD)/trunk_report_routed.txt $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl \
 	  > $(BUILD)/trunk_report_routed.log 2>&1 || failed=1; \
 	grep -E '^trunk_report|rror' $(BUILD)/trunk_report_routed.log || true; \
 	exit $$failed
@@ -197,6 +207,11 @@ bench:
 function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# Proofs that two surviving mutants change no output of their unit
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/formal/run_mutant_proofs.sh
+
 # Every stage to GDS, the whole sign-off run, then the project's own checks; the release's
 # verdict is the sign-off run's last line, and each check below must pass too
 .PHONY: signoff
@@ -207,7 +222,7 @@ signoff: gds
 	exit $$status
 
 # What continuous integration runs on every landing
-ci: unit function place ir check-floorplan scan-shift reset-check early cts route gds scan-shift-routed check-fails check-route equivalence
+ci: unit function mutant-proofs place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft
@@ -239,8 +254,8 @@ scan-shift: $(SCAN_DB)
 	$(call scan_shift,$(SCAN_DB),$(SCAN_NETLIST),$(SCAN_DIR))
 
 # The same on the final netlist, with the chains traced on the routed layout
-scan-shift-routed: $(BUILD)/routed.odb $(BUILD)/final.v
-	$(call scan_shift,$(BUILD)/routed.odb,$(BUILD)/final.v,$(DFT)/scan_routed)
+scan-shift-routed: $(BUILD)/eco.odb $(BUILD)/final.v
+	$(call scan_shift,$(BUILD)/eco.odb,$(BUILD)/final.v,$(DFT)/scan_routed)
 
 RESET_OVERRIDE ?=
 RESET_RUNS ?= rtl netlist

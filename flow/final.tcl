@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $build/routed.odb
+read_db $build/eco.odb
 
 # Write the DEF and the netlist without the cells that only fill rows
 write_def $build/final.def
