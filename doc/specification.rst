@@ -40,6 +40,19 @@ is 2 and the lane holds 26 macros. At T = 2 synthesis gives 168,249 cells
 and placement 180,756, still about twice the plan. The run record "First
 synthesis and the tap count" gives the causes.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at T = 2 as of commit 46f7359, in which pure delay lines
+and register-to-register copies hold alternate stages inverted (see
+Pipelining). Synthesis of the frozen RTL gives 153,096 cells, and its first
+floorplan fixed the outline: a core of 276.912 x 173.070 um (641 rows of
+5,128 sites), 1.600:1, at 61.97% starting utilization. The die adds a
+2.16 um margin on each side. From the freeze on, the floorplan takes this
+outline whatever the netlist, and sign-off holds the core area to it as a
+goal. Later changes to the function go through an ECO on the routed
+database.
+
 Symbols and tones
 -----------------
 
@@ -914,6 +927,13 @@ Every multiplier is split over at least two stages, additions wider than 24 bits
 or write shares a stage with logic. One module is written a file, one
 statement a line.
 
+The kit's flip-flops have only an inverted output, and synthesis keeps every
+register in the polarity of the RTL, so a register that feeds another
+directly needs an inverter between them. Delay lines and register-to-register
+copies therefore hold alternate stages inverted, which joins each stage to
+the next by a wire. In the frozen RTL this removed 17,340 of the 18,350
+inverters between flops (169,320 cells before, 153,096 after).
+
 Clocks, modes and resets
 ------------------------
 
@@ -985,7 +1005,12 @@ path is fixed by the symbol timing and needs no exception.
 The ungated sinks (symbol counter, enable registers, the bridge's rx side,
 synchronizers and reset cells) hang on a branch of the same depth and are at
 most 12% of the rx_clk flops. host_clk and hclk have small trees near their
-pins, each behind its own scan mux.
+pins, each behind its own scan mux. In shift scan_clk drives all three trees,
+so each small tree is delayed behind its mux by a chain of buffers to the
+mean latency of rx_clk (about 290 ps at SS). Without that, the host_clk and
+hclk flops clock about 230 ps ahead of the rx_clk flops that their crossings
+feed, and those paths fail hold in shift. The func mode is unaffected,
+because the FEC and AHB budgets count from the mean arrival of their clocks.
 
 Resets
 ~~~~~~
@@ -1120,9 +1145,12 @@ is sized by an IR run on the placed design before routing.
 Test
 ----
 
-Every flop except the reset synchronizers is replaced by a scan flop after
-the floorplan and stitched by location after global placement, in 16 chains
-of equal length within 5%. The host_clk and hclk flops join rx_clk chains
-through a lock-up latch at each change of tree, and falling-edge flops stand
+Every flop except the synchronizers is replaced by a scan flop after
+the floorplan and stitched after global placement, in 16 chains of equal
+length within 5%. Flops are grouped by the regional gate, or the clock, that
+will clock them, and stitched group after group and by location within each
+group, so that a chain crosses between regions only where the chain lengths
+require it (seven crossings in all). The host_clk and hclk flops join
+rx_clk chains through a lock-up latch at each change of tree, and falling-edge flops stand
 at the head of their chain. ASAP7's scan flop has only an inverted output, so
 chains invert.

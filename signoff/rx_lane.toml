@@ -41,3 +41,53 @@ reason = "scan flops, chains and lock-up latches are added by the flow after the
 what = "latch"
 names = ["*lockup*"]
 reason = "lock-up latches join host_clk and hclk flops to rx_clk scan chains"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave tells a transfer by htrans[1] alone (BUSY and IDLE are both no transfer), and takes every access as a single word whatever its burst or protection"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_clocking.u_rx_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two rx_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_clocking.u_host_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two host_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clocking.u_ahb_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two hclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_ahb_reset.q", "u_clocking.u_host_reset.q", "u_clocking.u_rx_reset.q"]
+reason = "each domain's synchronized reset is passed through two flops into every other domain that shares a crossing with it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_ahb.u_rx.answer_toggle", "u_ahb.u_rx.ready", "u_fec_if.rptr_gray", "u_packer.wptr_gray"]
+reason = "request and answer toggles and the ready flag of the AHB bridge, and the FIFO's Gray pointers, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr", "u_ahb.request_regions"]
+reason = "the bridge's held request: loaded before the request toggle flips and read in rx_clk only after the synchronized toggle shows the change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_rx.answer_error", "u_ahb.u_rx.answer_data"]
+reason = "the bridge's held answer: loaded before the answer toggle flips and read in hclk only after the synchronized toggle shows the change"
+
+# outline fixed at RTL freeze: a core of 276.912 x 173.070 um
+[[goal]]
+figure = "core_area_um2"
+min = 47925.0
+max = 47925.4
