@@ -150,8 +150,9 @@ proc port_net {name} {
             odb::dbNet_destroy $old
         }
     }
-    # Keep brackets out of the name, which a netlist would read as a bit of a bus
-    set net [odb::dbNet_create $::block "scan_port_[string map {\[ _ \] _} $name]"]
+    # Name the net like its port, as a netlist joins an input port to its net only by name
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} { error "scan_stitch: a net named $name is still in use" }
     $bterm connect $net
     return $net
 }
