@@ -197,8 +197,9 @@ foreach gate [$block getInsts] {
 # Buffer every port but the clocks, so that no port meets logic or a flop directly
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Buffer the ports that the constraints hold constant, which buffer_ports leaves out
-set clock_ports {rx_clk host_clk hclk scan_clk}
+# Buffer the ports that the constraints hold constant, which buffer_ports leaves out; scan_clk is
+# among them, since func holds it low
+set clock_ports {rx_clk host_clk hclk}
 set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

@@ -218,8 +218,10 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan_stitch: $total flops in $scan_chains chains of $shortest to $longest, $latches lock-up latches, $all_crossings region borders crossed"
 if {$longest > (1.0 + $scan_balance) * $shortest} { error "scan_stitch: chains differ by more than [expr {100 * $scan_balance}]%" }
 
-# Buffer scan_en as a tree: one buffer per tile of enables, one driver per group of tiles
-set tile [expr {20 * $dbu}]
+# Buffer scan_en as a tree: one buffer per tile of enables, one driver per group of tiles. Tiles of
+# 20 um gave a leaf up to a few hundred enables in the FFT, whose slew reached 339 ps at SS against
+# the limit of 320 ps
+set tile [expr {10 * $dbu}]
 set tiles [dict create]
 foreach iterm [$scan_enable getITerms] {
     if {![$iterm isInputSignal]} continue
