@@ -243,33 +243,37 @@ reset check.
 Mutants that change no port
 ---------------------------
 
-The sign-off's mutant check leaves five survivors that its proof does not
-settle in time. None of them changes a port under any legal input, so the
-bench has no test for them.
+The sign-off's mutant check of commit 46f7359 leaves four survivors that its
+proof does not settle in time (28 of 30 and 18 of 20 caught). None of them
+changes a port under any legal input, so the bench has no test for them. Two
+are proved equal to the original unit by ``make mutant-proofs`` (a bounded
+induction on the unit alone, which fails on the mutant's patch kept in
+``tests/cases/``); the other two rest on the argument given.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port sees it
-   * - Stage 0 control flop of the odd path pair keeps its value through
-       an rx reset
-     - The odd pair's valid and first flags only select its own commutator
-       crossings and twiddles. The stale flag leaves stage 0 in the first
-       cycle after the reset, at least 36 cycles ahead of any symbol, and
-       every symbol restarts each index counter with its first flag. The
-       reorder writes, the reads and the symbol queue follow the even pair.
-   * - Bit 13 of the part sum inverted in stage 5 of the odd pipeline
+     - Settled by
+   * - 5: bit 13 of the part sum inverted in stage 5 of the odd pipeline
      - That stage multiplies every word by W[32] = (0, -16384). The part sum
        is multiplied only by the real part of the factor, which is 0.
-   * - Symbol queue pushed on ``fft_first`` alone
+     - unit proof of ``rx_fft_stage``
+   * - 25: symbol queue pushed on ``fft_first`` alone
      - ``fft_first`` and ``fft_valid`` come from flops of one block with
        one reset, and ``fft_first`` is high only with ``fft_valid``.
-   * - Table macro of lane 0 enabled in every cycle
+     - unit proof of ``rx_input``
+   * - 100: table macro of lane 0 enabled in every cycle
      - The extra reads only refresh the macro output. The slicer and the
        host read path take the table word exactly one cycle after their own
        read, so nothing uses the extra data.
-   * - ``fft_first`` not cleared by the rx reset
+     - argument only
+   * - 105: ``fft_first`` not cleared by the rx reset
      - The capture flag that it copies is cleared at the first edge of the
        reset, so it can differ only in the first cycle of a reset. Every
-       unit that takes ``sym_start`` is held in the same reset then.
+       unit that takes ``sym_start`` is held in the same reset then, for any
+       reset of the specification's minimum length. A reset seen at a single
+       edge, which the interface document does not allow, would let one extra
+       symbol start.
+     - argument only

@@ -224,3 +224,42 @@ The 8,070 hold buffers of the tree and routing stages are four times the
 plan's 2,000, mostly on scan paths between regions. Stitching the chains
 region by region would remove most of them. The memories' latency rests on
 the clock pin load of their typical views.
+
+After the RTL freeze
+--------------------
+
+Three changes followed the first sign-off run (see the run record on it).
+
+* Chains are stitched region by region. On the same RTL (57a2bbd) the hold
+  buffers fell from 8,070 to 5,037 in all (2,774 at the tree stage, 2,263 at
+  routing), and the buffers in front of scan inputs from 4,923 to 1,707. The
+  1,702 in front of memory inputs are now the largest share.
+* The host_clk and hclk trees are delayed behind their muxes to the rx_clk
+  mean, so that in shift the three trees clock together. Each took 11
+  buffers: 289.0 and 290.1 ps at SS against 284.8 ps for rx_clk.
+* The routed lane of the frozen RTL took 2,709 hold buffers at the tree
+  stage and 2,024 at routing, and the ECO stage 411 more for shift (see the
+  run record on the ECO), 5,144 in all against the plan's 2,000.
+
+``make check-route`` on the final database of a clean build of commit
+ae1afa2 gives, with the trunk report on the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, worst sink (ps)
+     - Skew over all 37,367 sinks (ps)
+     - Widest region
+   * - SS
+     - 294.4
+     - 32.4
+     - slicer, 20.7
+   * - FF
+     - 191.1
+     - 29.9
+     - slicer, 18.9
+
+37,087 of the 37,320 rx_clk flops (99.4%) and all 47 macro clock pins are
+behind one of the five gates. These figures rest on the memories'
+typical-only clock pin loads and are estimates.

@@ -18,3 +18,8 @@ clock_tree,rx_lane,cts,2,,,,,,,,,estimate (typical view +10%),"trial: hold repai
 clock_tree,rx_lane,cts,2,8.0,0.0,6.1,,,28388,65.2,181290,estimate (typical view +10%),"rx_clk setup at SS, hold at FF; trunk M7 and M6, five gates, 12 pads; insertion 298.2 ps at SS, skew 25.9 and 24.5 ps at SS and FF; 4833 hold buffers; SLVT 0.9%"
 routing,rx_lane,route,2,,,,5,6,,,,,"trial: reorder pairs 0.01 um apart leave 6 Metal Spacing markers; floorplan keeps pairs 0.02 um apart; adjustment 0.25 everywhere leaves 5 edges over"
 routing,rx_lane,route,2,7.3,0.0,6.8,0,0,28580,65.6,184538,estimate (typical view +10%),"extracted; rx_clk setup at SS, hold at FF; M6 adjustment 0.20; routed insertion 294.3 ps, skew 26.2 and 24.0 ps; 3237 more hold buffers; SLVT 0.9%"
+signoff_first,rx_lane,signoff,2,15.8,,-168.6,0,0,28610,,184538,estimate (typical view +10%),"whole sign-off run of 3115758: FAIL, 18 checks passed; netlist name clashes, 199 unbuffered ports, shift hold -168.6 ps on 70 ends, gatesim from ones stopped by the memory model's assertion; see runs/signoff_first.rst"
+scan_regions,rx_lane,route,2,8.2,0.0,4.6,0,0,,,181027,estimate (typical view +10%),"chains stitched region by region on 57a2bbd: 5037 hold buffers in all against 8070; rx_clk setup at SS, hold at FF"
+rtl_freeze,rx_lane,synth,2,-53,,,,,26577,,153096,estimate (typical view +10%),"alternate delay-line stages held inverted (46f7359): 153096 cells against 169320, INVx1 25719 against 42113; RTL frozen"
+routing_freeze,rx_lane,route,2,10.3,0.0,1.5,0,0,,65.02,166650,estimate (typical view +10%),"frozen outline 276.912 x 173.070 um; ports buffered; host_clk and hclk trees delayed 11 buffers each; M6 global routing reserve 0 (0.20 left 4 edges over); shift hold -42.0 ps SS, -29.9 ps FF"
+eco,rx_lane,eco,2,10.3,0.0,1.5,0,0,,,167061,estimate (typical view +10%),"shift hold repair on the routed layout, routed cells locked: 411 delay cells, then 53 SLVT swaps for 7 func ends at -16.8 ps; shift hold +14.2 ps SS, +2.9 ps FF; SLVT 0.94%"
