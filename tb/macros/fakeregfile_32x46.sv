@@ -20,7 +20,11 @@ module fakeregfile_32x46 (
   end
 
   // Arm the check on the first edge with both ports idle, because until reset acts the enables hold power-up values
-  logic armed = 1'b0;
+  logic armed;
+
+  initial begin
+    armed = 1'b0;
+  end
 
   always @(posedge rclk) begin
     if (!ren_in && !wen_in) begin
