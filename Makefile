@@ -207,6 +207,11 @@ bench:
 function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# Feed points of the supply bumps for sign-off's drop analysis, from the final DEF
+.PHONY: bump-sources
+bump-sources: $(BUILD)/final.def
+	python3 scripts/bump_sources.py --def $(BUILD)/final.def --out signoff/rx_lane_bumps.toml
+
 # Proofs that two surviving mutants change no output of their unit
 .PHONY: mutant-proofs
 mutant-proofs:

@@ -1,5 +1,5 @@
 # Gwydir-RX lane sign-off configuration
-include = "signoff/rx_lane.limits.toml"
+include = ["signoff/rx_lane.limits.toml", "signoff/rx_lane_bumps.toml"]
 design = "design.json"
 patience = 3
 
