@@ -24,3 +24,4 @@ rtl_freeze,rx_lane,synth,2,-53,,,,,26577,,153096,estimate (typical view +10%),"a
 routing_freeze,rx_lane,route,2,10.3,0.0,1.5,0,0,,65.02,166650,estimate (typical view +10%),"frozen outline 276.912 x 173.070 um; ports buffered; host_clk and hclk trees delayed 11 buffers each; M6 global routing reserve 0 (0.20 left 4 edges over); shift hold -42.0 ps SS, -29.9 ps FF"
 eco,rx_lane,eco,2,10.3,0.0,1.5,0,0,,,167061,estimate (typical view +10%),"shift hold repair on the routed layout, routed cells locked: 411 delay cells, then 53 SLVT swaps for 7 func ends at -16.8 ps; shift hold +14.2 ps SS, +2.9 ps FF; SLVT 0.94%"
 signoff_final,rx_lane,signoff,2,7.7,0.0,3.6,0,0,27893,,166818,estimate (typical view +10%),"whole sign-off run of 47ddab4: SIGNOFF PASS, 28 checks passed; power 160.1 mW; drop 0.67% fed over all M9 pins; DRC 0 on 105 of 522 windows; rx_clk insertion 307.6 ps and skew 30.6 ps at SS by the trunk report"
+ir_bumps,rx_lane,signoff,2,,,,,,,,166818,estimate (memory power from the specification),"signoff --only power,ir on 47ddab4 with each rail fed at its own bumps: VDD 1.60%, VSS 2.36% at 160.1 mW"

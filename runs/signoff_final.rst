@@ -85,6 +85,24 @@ estimates. The drop in this run is fed over all 53 and 54 M9 pin shapes of
 the rails, which the plan calls optimistic, so the bumps were then given as
 feed points (see below).
 
+Drop at the bumps
+-----------------
+
+``scripts/bump_sources.py`` writes the feed points of each rail, one on
+every M9 stripe of the rail under each of its 16 um bumps (24 VDD and 15 VSS
+bumps, 76 and 45 points), into ``signoff/rx_lane_bumps.toml``, which the
+configuration includes. ``signoff run signoff/rx_lane.toml --only power,ir``
+on the same build then gave::
+
+    PASS  ir           2 of 2 items passed, 1136 s
+        drop/VDD 1.6044 % (at most 3), 11.2 mV at g_lane[2].u_pteq.g_tap[1].u_coef.u_macro (142.792, 79.824)
+        drop/VSS 2.3624 % (at most 3), 16.5 mV at g_lane[0].u_slicer.u_state.u_macro (164.986, 16.416)
+
+The worst points lie at memories between bumps. This figure, not the 0.67%
+of the whole run, is the one held to the specification; it is an estimate,
+since the memories' power is only what their Liberty and the specification
+give. The whole run itself was made before the bumps were added.
+
 Not judged by the command
 -------------------------
 
