@@ -50,11 +50,11 @@ puts [format "floorplan: cells %.1f um2 after scan, macros %.1f um2 (%d), core %
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die and rows
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Share the width by the cell area of the units; logic cells take the unit of the registers they feed
@@ -131,14 +131,15 @@ if {[llength $symbol_buffer] != 1 || [llength $fifo] != 1 || [llength $reorder] 
     error "floorplan: expected one symbol buffer, one FIFO, four reorder macros and four tone lanes"
 }
 
-# Snap to the placement grid, relative to the core; eight rows are also a whole number of M4 tracks,
-# so the macros' M4 pins stay on track
+# Snap to the placement grid: sites from the core edge, and in y whole steps of eight rows from the die
+# origin, where the M4 tracks start, so the macros' M4 pins stay on track
 set grid_x $site_width
 set grid_y [expr {8 * $row_height}]
 proc snap {value grid} { expr {round(floor($value / $grid + 1e-6)) * $grid} }
 proc place_at {inst x y orient} {
-    set x [expr {$::core_margin + [snap $x $::grid_x]}]
-    set y [expr {$::core_margin + [snap $y $::grid_y]}]
+    set x [expr {$::core_margin_x + [snap $x $::grid_x]}]
+    set y [snap [expr {$::core_margin_y + $y}] $::grid_y]
+    if {$y < $::core_margin_y - 1e-6} { set y [expr {$y + $::grid_y}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
@@ -274,7 +275,7 @@ foreach names $ordered stretch $stretches {
             set pitch 0.048
             set offset 0.012
         }
-        set track [expr {$offset + round(($core_margin + $x - $offset) / $pitch) * $pitch}]
+        set track [expr {$offset + round(($core_margin_x + $x - $offset) / $pitch) * $pitch}]
         place_pin -pin_name $name -layer $layer -location [list $track $die_height] -force_to_die_boundary
         set x [expr {$x + $step}]
     }

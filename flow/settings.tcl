@@ -10,7 +10,9 @@ set aspect_ratio 1.6
 # Outline fixed at RTL freeze, sized by the rule above from the frozen RTL: a core of 276.912 x 173.070 um
 set frozen_rows 641
 set frozen_sites 5128
-set core_margin 2.16
+# Die margins: the die is 1.6:1 as well, with five rows above and below the core
+set core_margin_x 2.16
+set core_margin_y 1.35
 set north_strip 12.0
 set macro_halo 2.0
 

@@ -56,6 +56,8 @@ if {[lsearch $layer_order [lindex $signal_layers 1]] > [lsearch $layer_order M7]
 # Outline
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 1.6) > 0.01} { fail [format "core is %.3f:1" $ratio] } else { pass [format "core %.2f x %.2f um, %.3f:1" [um [$core dx]] [um [$core dy]] $ratio] }
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($die_ratio - 1.6) > 0.01} { fail [format "die is %.3f:1" $die_ratio] } else { pass [format "die %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $die_ratio] }
 
 # Utilization of the scan-replaced netlist before taps
 set cell_area 0.0

@@ -100,3 +100,10 @@ macro_mw.fakeram7_64x21 = 0.6
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 36.0
+
+# outline fixed at RTL freeze: the core of 276.912 x 173.070 um that 62%
+# starting utilization gives, inside its die margins
+[[goal]]
+figure = "die_area_um2"
+min = 49400.0
+max = 49900.0
