@@ -1,4 +1,4 @@
-# Gwydir-RX lane: synthesis to placement
+# Gwydir-RX lane: synthesis to GDS and sign-off
 
 include tools/tools.mk
 include tools/sim.mk
@@ -286,4 +286,4 @@ reset-check: $(BUILD)/synth.v
 	exit $$failed
 
 # Equivalence of the routed netlist with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
