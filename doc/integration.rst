@@ -1,0 +1,463 @@
+Gwydir-RX lane integration
+==========================
+
+The receive lane ``rx_lane`` is one flat ASAP7 block. It takes eight ADC
+samples a cycle on rx_clk (1.47 GHz), demodulates one DMT stream and sends the
+packed bits to an FEC decoder on host_clk, while software reaches it over an
+AHB-Lite slave on hclk. Your chip places four lanes, each fed by a separate
+ADC with its rx_clk. The ports and registers are given in the Gwydir-RX lane
+interface document and the function in the Gwydir-RX receive lane
+specification.
+
+Outline
+-------
+
+The die is 281.232 x 175.770 um (49,432 um2), 1.6 times as wide as it is
+high. The core is 276.912 x 173.070 um, 641 rows of 5,128 sites, and has the
+same ratio. It was sized for 61.97% utilization at the RTL freeze and is fixed
+from then on, whatever the netlist. The core stands 2.160 um in from the west
+and east edges of the die and 1.350 um (five rows) in from the north and
+south edges.
+
+The lane routes its signals on M2 to M7 and carries its supply grid on M8 and
+M9, which hold no signals. Keep your wiring off the lane. The LEF abstract
+gives its blockages.
+
+Pins
+----
+
+All 269 signal pins are on the north edge, in four groups from west to east.
+Within a group the pins follow the order below, each bus from its lowest bit,
+and the group's clock is the easternmost pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - Count
+     - Layer
+   * - ADC
+     - ``adc_data[0]`` to ``adc_data[63]``, ``adc_valid``, ``rx_rst_n``,
+       ``rx_clk``
+     - 67
+     - M5, ``rx_clk`` on M7
+   * - FEC
+     - ``fec_data[0]`` to ``fec_data[63]``, ``fec_valid``, ``fec_ready``,
+       ``host_rst_n``, ``host_clk``
+     - 68
+     - M5, ``host_clk`` on M7
+   * - AHB
+     - ``ahb_haddr``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hrdata``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``,
+       ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``,
+       ``hresetn``, ``hclk``
+     - 99
+     - M5, ``hclk`` on M7
+   * - Test
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``, ``scan_en``, ``scan_mode``, ``scan_clk``
+     - 35
+     - M5, ``scan_clk`` on M7
+
+The ADC pins are spread evenly over the part of the core west of the reorder
+memories, above the input unit that captures them. The FEC, AHB and test
+groups share the rest of the edge in proportion to their pin counts. Each pin
+sits on a track of its layer (0.048 um pitch on M5, 0.064 um on M7). The
+floorplan places the reorder memories from the unit areas of the netlist, so
+take the exact pin positions from the LEF abstract.
+
+Because all pins face north, the four lanes can stand side by side with one
+wiring channel north of them.
+
+Supply
+------
+
+The lane's supply pins are its M9 straps. They run north to south over the
+core, 1.6 um wide, VDD and VSS alternating 2.6 um apart, so each rail has a
+strap at a 5.2 um pitch. The grid below them reaches down to the cell rails
+and the memory pins inside the lane (see the run record "Power grid and
+static drop"), so you connect the bumps to the M9 straps and nothing else.
+
+The chip's bumps are one VDD and one VSS pad of 16 um at a 50 um pitch in
+each direction, the two arrays offset by 25 um. The lane's drop was solved
+with each rail fed only where its straps cross the pads of that rail, with
+the pads in these places from the lane's lower left die corner:
+
+.. figure-from-final-run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres (um)
+     - Pads over the lane
+     - Feed points on M9
+   * - VDD
+     - x = 12.5 + 50i, y = 12.5 + 50j
+     - 24 (six columns, four rows)
+     - 76
+   * - VSS
+     - x = 37.5 + 50i, y = 37.5 + 50j
+     - 15 (five columns, three rows)
+     - 45
+
+The feed points were written from the final DEF of commit 47ddab4 by
+``make bump-sources``. Place each lane with a VDD pad centre 12.5 um east and
+12.5 um north of its lower left corner. A lane pitch that is a multiple of
+50 um, such as 300 um, keeps all four lanes on that alignment. Any other
+alignment moves the feed points and needs a new drop run.
+
+The static drop limit is 3% per rail (21 mV at 0.7 V) from the supply to the
+cells, and the drops of the chip and the lane add. The lane takes its measured
+drop out of the 3%, and the chip's grid, bumps and package must stay within
+the rest, at the load of all four lanes.
+
+.. figure-from-final-run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the lane
+     - Worst point
+     - Left for the chip
+   * - VDD
+     - 1.60% (11.2 mV)
+     - a coefficient memory of tone lane 2, at (142.8, 79.8) um
+     - 1.40% (9.8 mV)
+   * - VSS
+     - 2.36% (16.5 mV)
+     - a tone-state memory of tone lane 0, at (165.0, 16.4) um
+     - 0.64% (4.5 mV)
+
+.. figure-from-final-run
+
+These figures come from the sign-off drop analysis (``--only power,ir``) on
+the build of commit 47ddab4, with the feed points above and the lane
+drawing 160.1 mW on the workload (about 229 mA at 0.7 V). That build had the
+die margins of the first outline, so the final run will replace them. The
+worst points lie at memories between pads. VSS has fewer pads over the lane
+than VDD, which leaves it the smaller share for the chip.
+
+Clocks
+------
+
+Each clock enters at its pin on M7 and passes a scan mux before its tree.
+rx_clk runs as a trunk on M6 and M7 to five regional gates, and host_clk and
+hclk have small trees near their pins, each delayed to the mean latency of
+rx_clk so that the three trees clock together in shift.
+
+.. figure-from-final-run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Latency from the pin, SS
+     - Latency from the pin, FF
+     - What your top balances to it
+   * - rx_clk
+     - 680 ps
+     - 20 ps, 8 ps
+     - 307.6 ps to the latest sink, skew 30.6 ps
+     - 197.8 ps to the latest sink, skew 28.5 ps
+     - nothing inside the lane (route it with its ADC bus)
+   * - host_clk
+     - 1 ns
+     - 30 ps, 8 ps
+     - 289.0 ps mean
+     - not recorded
+     - the host_clk flops of the FEC decoder
+   * - hclk
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - 290.1 ps mean
+     - not recorded
+     - the hclk flops of the bus fabric
+   * - scan_clk
+     - 10 ns
+     - 75 ps, 8 ps
+     - 404 ps mean, in shift
+     - not recorded
+     - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
+
+.. figure-from-final-run
+
+The rx_clk figures are those of the trunk report on the routed wires of the
+build of commit 47ddab4, without derates. The host_clk and hclk means come
+from the tree stage of the frozen lane (see the run record "Clock tree and the
+rx_clk trunk", section After the RTL freeze). The scan_clk mean is that of
+the port-skew items of the whole sign-off run of commit 47ddab4. The same run
+records a clock skew of 71 ps, which it does not judge and does not attribute
+to a clock (see the run record "Whole sign-off run of the frozen lane",
+section Not judged by the command). rx_clk skew with the 5% derates on the
+routed, extracted database has not been measured yet.
+
+rx_clk comes with the ADC data, and the ADC budget counts from the rx_clk edge
+at the lane's pin. The lane absorbs its insertion delay, so you balance
+rx_clk to nothing inside the lane. Route each lane's rx_clk alongside its ADC
+bus so that clock and data reach the pins with the relation that the ADC
+launches them with.
+
+The FEC, AHB and scan budgets count from the mean arrival of their clock at
+the lane's registers, which is the arrival at the pin plus the latency in the
+table. Clock the chip's flops on host_clk and hclk at that time. If they are
+clocked earlier or later, the difference comes off the budget at one side of
+the port and off hold at the other.
+
+Port budgets
+------------
+
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a
+10 fF load. All ports except rx_clk, host_clk and hclk meet a buffer at the
+lane's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget, maximum and minimum
+     - Counted from
+   * - ``adc_data``, ``adc_valid``
+     - func
+     - input delay 306 ps and 30 ps
+     - the rx_clk edge at the pin
+   * - ``fec_ready``
+     - func
+     - input delay 450 ps and 0
+     - the mean arrival of host_clk
+   * - ``fec_data``, ``fec_valid``
+     - func
+     - output delay 400 ps and 0
+     - the mean arrival of host_clk
+   * - AHB inputs (``ahb_hsel`` to ``ahb_hready``)
+     - func
+     - input delay 1,375 ps and 0
+     - the mean arrival of hclk
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - func
+     - output delay 1,250 ps and 0
+     - the mean arrival of hclk
+   * - ``rx_rst_n``, ``host_rst_n``, ``hresetn``
+     - func
+     - 680 ps from the pin to the first synchronizer flop, hold not checked
+     - no clock
+   * - ``scan_in``, ``scan_en``
+     - shift
+     - input delay 4 ns (40% of the period) and 0
+     - the mean arrival of scan_clk
+   * - ``scan_out``
+     - shift
+     - output delay 4 ns and 0
+     - the mean arrival of scan_clk
+   * - ``scan_mode``
+     - both
+     - static, held low in func and high in shift
+     -
+
+A maximum input delay is the latest that your data may reach the pin after
+the reference edge, and a maximum output delay is the part of the cycle left
+for your wire and your flop's setup. A minimum of 0 means that the data
+changes no earlier than the reference edge. At an output, your wire and any
+lateness of your flop's clock against that edge must then cover its hold.
+
+The ADC budget is the ADC's launch window. Its data are valid from 306 ps
+after the rx_clk edge at the pin until 30 ps after the next edge. The lane
+captures them on the falling edge of rx_clk and retimes them onto the rising
+edge.
+
+Resets
+------
+
+Each clock domain has an active-low reset: ``rx_rst_n`` for rx_clk,
+``host_rst_n`` for host_clk and ``hresetn`` for hclk. Each is passed through
+two flops of its domain on assertion as well as release, and copied into the
+domains that share a crossing with it. Hold each reset input low for at least
+40 ns (16 cycles of hclk) with all three clocks running. A shorter pulse may
+be ignored or may reset only part of the lane.
+
+The three resets need no order, and each may be asserted alone at any time
+with the effects given in the Gwydir-RX lane interface document, section
+Resets. At power-up you can bring the lane up as follows:
+
+1. Start rx_clk, host_clk and hclk.
+2. Hold all three resets low for at least 40 ns. Release ``hresetn``
+   synchronously to hclk, as AHB requires, and drive IDLE on the bus while it
+   is low. ``rx_rst_n`` and ``host_rst_n`` can be released at any point of
+   their clock's cycle.
+3. Expect AHB transfers to be answered ERROR until the hclk domain sees the
+   release of ``rx_rst_n``, 4 to 6 hclk cycles after it rises.
+4. Write each memory word that the lane will use (bit and gain tables,
+   coefficients, tone state and error power of the loaded tones). The
+   memories power up unknown and no reset clears them.
+5. Set the enable bit of ``LANE_CTRL``.
+
+The first ADC word taken after ``rx_rst_n`` rises is the one launched at the
+second rising edge of rx_clk at which ``rx_rst_n`` is high. ``fec_valid``
+rises with the first word written after the FIFO leaves reset.
+
+Scan
+----
+
+The lane has 16 scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``.
+Drive the test ports as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - shift
+   * - ``scan_mode``
+     - low
+     - high: scan_clk at all three clock muxes, all regional gates open
+   * - ``scan_en``
+     - low
+     - high while the chains shift
+   * - ``scan_clk``
+     - low
+     - up to 100 MHz
+   * - ``scan_in``
+     - low
+     - chain data
+   * - rx_clk, host_clk, hclk
+     - running
+     - low
+   * - functional inputs
+     - in use
+     - held still
+   * - resets
+     - in use
+     - released (high)
+
+The functional outputs are gated with the inverse of ``scan_mode``, so they
+stay low in shift. ``scan_out`` is gated with ``scan_en`` and stays low while
+``scan_en`` is low. The shift constraints leave ``scan_en`` free, so they also
+time capture on scan_clk at 10 ns, with the functional inputs held and the
+outputs blocked. At-speed capture is not timed.
+
+.. figure-from-final-run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Falling-edge flops
+     - Lock-up latches
+     - Shift (scan_clk cycles)
+     - Returned
+   * - 0
+     - 2,363
+     - 65
+     - 2
+     - 2,362
+     - inverted
+   * - 1
+     - 2,364
+     - 0
+     - 1
+     - 2,364
+     - as driven
+   * - 2, 5, 8, 10, 13
+     - 2,363
+     - 0
+     - 0
+     - 2,363
+     - inverted
+   * - 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - 2,364
+     - 0
+     - 0
+     - 2,364
+     - as driven
+
+.. figure-from-final-run
+
+The chains above are those of ``make scan-shift`` on the placed lane of
+commit 93d67ce, in which all 16 chains passed (see the run record "Scan shift
+of the placed lane"). The routed lane of commit 57a2bbd had 16 chains of 2,363
+to 2,364 flops. The chains have since been stitched region by region, so the
+final run will replace the lengths and latch counts.
+
+The kit's scan flops have only an inverted output, so a chain with an odd
+number of flops returns its data inverted. The 65 falling-edge flops that
+capture the ADC stand at the head of chain 0 and take a bit in the cycle it
+is driven, which makes that chain's shift one cycle shorter than its flop
+count. Lock-up latches join the host_clk and hclk flops to rx_clk chains
+where a chain changes tree. The synchronizer flops and the memories are on no
+chain, and the memories' enables follow the chain contents while they shift,
+so your patterns must treat the memory outputs as unknown.
+
+The chains of the four lanes are independent. If you join chains of two lanes,
+put a lock-up latch between them, because the lanes' scan_clk trees are not
+balanced against each other. The order of the flops in each chain is traced
+from the routed layout by ``make scan-shift-routed``, and you need it to map
+patterns.
+
+Views
+-----
+
+``make views`` builds all views from the final layout into the build folder
+(``build/``). No view is committed, so build them from the commit that you
+take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Contents
+   * - layout (GDS)
+     - none
+     - the lane merged with the standard cells' layouts. The three memory
+       cells are empty, because the memories ship no layout, so your merge
+       must supply them.
+   * - abstract (LEF)
+     - none
+     - outline, signal pins, M9 supply pins and blockages
+   * - timing model (Liberty), SS
+     - SS
+     - port timing of the lane, written in a session that reads the slow
+       corner alone
+   * - timing model (Liberty), FF
+     - FF
+     - the same at the fast corner, from a separate session
+   * - netlist with supply pins
+     - none
+     - VDD and VSS on each cell, for LVS and power-aware checks
+   * - netlist without supply pins
+     - none
+     - for timing and simulation
+   * - parasitics (SPEF)
+     - SS and FF, one file each
+     - the routed wires, extracted at each corner
+   * - constraints, func and shift
+     - both
+     - plain SDC that sources no other script
+   * - trunk report
+     - SS and FF
+     - rx_clk insertion, skew and gating on the routed wires
+
+What rests on an estimate
+-------------------------
+
+The three memory types (``fakeram7_64x21``, ``fakeregfile_32x46`` and
+``fakeregfile_64x64``) have a typical-only timing view, which the lane uses at
+both corners with a derate of 10% in place of the 5% of the cells. All
+timing figures that involve a memory are therefore estimates. This covers the
+paths into and out of the memories, the 50 ps of hold that each memory input
+asks, and the clock latencies, which include the memories' clock pin loads.
+The Liberty views carry these estimates into your timing.
+
+.. figure-from-final-run
+
+The memories' power is the specification's, 1.1 mW for each
+``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
+each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane. The lane's
+160.1 mW on the workload (whole sign-off run of commit 47ddab4) and both drop
+figures rest on them and are estimates.
