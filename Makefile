@@ -190,7 +190,7 @@ clean:
 FORCE:
 
 # Unit benches of the RTL and of the reference model
-UNIT_BENCHES := model fft input_packer tone_lane host
+UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset
 
 .PHONY: unit bench function ci
 unit:
