@@ -100,14 +100,15 @@ $(BUILD)/routed.odb: $(BUILD)/route.stamp
 
 $(BUILD)/routed.def: $(BUILD)/routed.odb
 
-# Hold repair of the shift mode on the routed layout
+# Hold repair of both modes on the routed layout
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/eco_setup.tcl flow/clocks.tcl flow/report_corners.tcl $(SDC) constraints/rx_lane_shift.sdc $(SETTINGS) FORCE
 	$(call stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	ECO_MODE=func ECO_FROM=routed ECO_TO=eco_func $(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_func.log
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 	$(PNR) $(PNR_FLAGS) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/eco_setup.log
 
 # Final DEF, netlist and the merged GDS
@@ -122,9 +123,18 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
-# Insertion, skew and gating of rx_clk on the clocked database
-trunk-report: $(BUILD)/cts.odb
-	$(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl 2>&1 | tee $(BUILD)/trunk_report.log
+# Insertion, skew and gating of rx_clk on the routed and extracted database
+trunk-report: $(BUILD)/eco.odb
+	TRUNK_DB=$(BUILD)/eco.odb $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl 2>&1 | tee $(BUILD)/trunk_report.log
+
+# Hold cells by class after each stage that adds them
+.PHONY: hold-classes
+hold-classes: $(BUILD)/eco.odb
+	@for stage in cts routed eco_func eco; do \
+	  HOLD_DB=$(BUILD)/$$stage.odb $(PNR) $(PNR_FLAGS) scripts/hold_classes.tcl > $(BUILD)/hold_classes_$$stage.log 2>&1 \
+	    || { grep -E '^hold_classes|rror' $(BUILD)/hold_classes_$$stage.log; exit 1; }; \
+	  grep '^hold_classes' $(BUILD)/hold_classes_$$stage.log; \
+	done
 
 # Picture of the placed layout
 picture: runs/placed.png
@@ -217,13 +227,14 @@ bump-sources: $(BUILD)/final.def
 mutant-proofs:
 	bash tests/formal/run_mutant_proofs.sh
 
-# Every stage to GDS, the whole sign-off run, then the project's own checks; the release's
-# verdict is the sign-off run's last line, and each check below must pass too
+# Every stage to GDS, the whole sign-off run with the release bars, then the project's own checks;
+# the verdict is the sign-off run's last line, and each check below must pass too
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run signoff/rx_lane.toml -j 4 || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence || status=1; \
+	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes || status=1; \
 	exit $$status
 
 # What continuous integration runs on every landing

@@ -187,9 +187,14 @@ proc leaf_buffers {net} {
     return [dict keys $leaves]
 }
 
-# Hang each macro clock pin on a buffer of its own beside the pin, fed from the net that feeds
-# the nearest leaf buffer of its region, so that it sits at the depth of the flops
-set count 0
+# Hang each macro clock pin on a buffer of its own beside the pin, at the depth of the flops. The
+# macros near one leaf buffer form a group, and the group gets its own copy of the buffer that drives
+# that leaf, fed from the net one level up. Hung straight on the leaf's input net, six macro buffers
+# made that net 106 um long and its leaves and macros 15 ps later than the rest of the slicer region.
+# The buffer at the pin is one strong cell, not a copy of the leaf: a copied BUFx4 left a reorder
+# macro 30 ps behind its region.
+set macro_clock_cell BUFx12f_ASAP7_75t_SL
+set groups [dict create]
 foreach entry $macro_pins {
     lassign $entry gate iterm
     lassign [$iterm getAvgXY] found px py
@@ -203,15 +208,43 @@ foreach entry $macro_pins {
             set best_distance $distance
         }
     }
-    set macro [$iterm getInst]
-    set side [expr {[$macro getOrient] eq "MY" ? 3 * $dbu : -3 * $dbu}]
-    set buffer [new_cell macro_clock_buffer_$count [[$best getMaster] getName] [expr {$px + $side}] $py]
-    set net [odb::dbNet_create $block macro_clock_$count]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    move_pin $iterm $net
-    incr count
+    dict lappend groups [[[$best findITerm A] getNet] getName] $iterm
 }
+set count 0
+set group_count 0
+dict for {tap_name iterms} $groups {
+    set tap_net [$block findNet $tap_name]
+    set driver [[$tap_net getFirstOutput] getInst]
+    set feed $tap_net
+    if {![[$driver getMaster] isSequential] && [$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+        # Copy the group's driver beside its macros, fed from the driver's own input net
+        set sx 0
+        set sy 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found px py
+            incr sx $px
+            incr sy $py
+        }
+        set copy [new_cell macro_group_buffer_$group_count [[$driver getMaster] getName] \
+            [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+        set feed [odb::dbNet_create $block macro_group_clock_$group_count]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $feed
+        incr group_count
+    }
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        set macro [$iterm getInst]
+        set side [expr {[$macro getOrient] eq "MY" ? 3 * $dbu : -3 * $dbu}]
+        set buffer [new_cell macro_clock_buffer_$count $macro_clock_cell [expr {$px + $side}] $py]
+        set net [odb::dbNet_create $block macro_clock_$count]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        move_pin $iterm $net
+        incr count
+    }
+}
+puts "cts: $group_count macro groups with a copy of their leaf's driver"
 puts "cts: $count macro clock pins hung on their region trees"
 global_connect
 detailed_placement

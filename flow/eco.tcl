@@ -1,11 +1,14 @@
-# Hold repair of the shift mode on the routed lane
+# Hold repair on the routed lane, one mode a run
 
 source flow/settings.tcl
 source flow/clocks.tcl
 
-# Load the routed layout at both corners with the shift constraints. The earlier stages repair
-# the func mode only, and the few scan and crossing paths that still miss hold under scan_clk
-# are repaired here on extracted wires
+# Load the routed layout at both corners with one mode's constraints. The earlier stages repair
+# func alone and on estimated wires; here the ends that still miss hold on extracted wires are
+# repaired, func first, then the scan and crossing paths under scan_clk in shift
+set mode $::env(ECO_MODE)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 set ::clock_tree_built 1
 define_corners ss ff
 foreach lib $slow_libs {
@@ -14,16 +17,16 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner ff $lib
 }
-read_db $build/routed.odb
-read_sdc constraints/rx_lane_shift.sdc
+read_db $build/$from.odb
+read_sdc constraints/rx_lane_$mode.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set block [ord::get_db_block]
 
-# Report the worst hold of shift at each corner
-proc shift_hold {label} {
+# Report the worst hold of the mode at each corner
+proc mode_hold {label} {
     foreach corner {ss ff} {
         set worst ""
         set ends 0
@@ -33,12 +36,12 @@ proc shift_hold {label} {
             if {$worst eq "" || $slack < $worst} { set worst $slack }
             incr ends
         }
-        puts [format "eco: %s, shift %s hold worst %s ps, %d ends below 0" $label $corner \
+        puts [format "eco: %s, %s %s hold worst %s ps, %d ends below 0" $label $::mode $corner \
             [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $ends]
     }
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-shift_hold "routed"
+mode_hold "routed"
 
 # Note each cell's place, so that moved cells can be found after legalizing
 set places {}
@@ -56,7 +59,7 @@ foreach vt {L SL} {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 3 -skip_last_gasp
+repair_timing -hold -hold_margin 3 -hold_missed_only -skip_last_gasp
 
 # Legalize the new cells alone: every cell of the routed layout stays where it is, so that no
 # functional path but those through the new cells changes
@@ -96,18 +99,18 @@ puts "eco: [dict size $touched] nets touched, $rerouted of them lost their wires
 global_route -end_incremental
 
 # Route the touched nets in detail, then fill the rows again
-file delete -force $build/eco_drc.rpt
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+file delete -force $build/${to}_drc.rpt
+detailed_route -output_drc $build/${to}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_db $build/eco.odb
-write_def $build/eco.def
+write_db $build/$to.odb
+write_def $build/$to.def
 
 # Count the router's markers
 set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-    set file [open $build/eco_drc.rpt]
+if {[file exists $build/${to}_drc.rpt]} {
+    set file [open $build/${to}_drc.rpt]
     foreach line [split [read $file] \n] {
         if {[string match "violation type:*" $line]} { incr markers }
     }
@@ -116,4 +119,4 @@ if {[file exists $build/eco_drc.rpt]} {
 puts "eco: $markers violations left by the router"
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-shift_hold "after repair"
+mode_hold "after repair"

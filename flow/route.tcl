@@ -11,7 +11,8 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-# Pad only the ends that miss on the routes; the tree stage left 5 ps in hand, and 5 ps more into the macros
+# Pad only the ends that miss on the routes; the tree stage left 5 ps in hand, and 5 ps more into the macros.
+# Ends that meet hold get no further padding: the ECO stage repairs what misses on extracted wires
 set hold_margin 0
 set macro_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -78,7 +79,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp
 set_dont_use [get_lib_cells $hold_cells]
 unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/clocks.tcl
 
-set database [expr {[info exists ::env(TRUNK_DB)] ? $::env(TRUNK_DB) : "$build/cts.odb"}]
+set database [expr {[info exists ::env(TRUNK_DB)] ? $::env(TRUNK_DB) : "$build/eco.odb"}]
 set report [expr {[info exists ::env(TRUNK_REPORT)] ? $::env(TRUNK_REPORT) : "runs/trunk_report.txt"}]
 
 # The specification's limits; a tighter value can be passed to see the check fail
@@ -118,6 +118,83 @@ foreach corner {ss ff} {
     }
     if {$high - $low > [dict get $limits skew_ps]} {
         fail [format "skew %.1f ps at %s over the limit of %.1f ps" [expr {$high - $low}] [string toupper $corner] [dict get $limits skew_ps]]
+    }
+}
+
+# Early arrival of an edge of rx_clk at a pin in one corner, in ps
+proc early_arrival {pin corner edge} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {$edge eq "rise"} {
+        set pattern {\(rx_clk \^\) r (\S+):\S+ f}
+    } else {
+        set pattern {\(rx_clk v\) r \S+ f (\S+):\S+}
+    }
+    if {![regexp $pattern $text -> early]} { return "" }
+    return $early
+}
+
+# Skew with 5% OCV: late launch against early capture, less the pessimism of the path that
+# both share. The timer's figure takes only register pairs joined by a path; the bound per
+# region takes every pair below the region's gate and credits only the gate's own output.
+# Leave out the regional gates' enable checks. The enable register is balanced with the other
+# sinks while its gate sits early on the trunk, so that one-cycle path has a planned skew of its own
+# that is timed as a clock-gating check and is not skew between registers
+set gate_cells {}
+foreach index {0 1 2 3 4} {
+    lappend gate_cells [get_cells [[gate_of $index] getName]]
+}
+set_disable_timing -from CLK -to ENA $gate_cells
+say "skew of rx_clk with the constraints' 5% OCV and path pessimism removal, in ps"
+say [format "%-6s %-10s %8s %8s %8s %8s" corner region late_max early_min credit bound]
+foreach corner {ss ff} {
+    foreach name [concat $region_names free] {
+        set late_max ""
+        set early_min ""
+        foreach iterm [dict get $regions $name] {
+            set edge [expr {[regexp {^S?DFFL|^SDFL} [[[$iterm getInst] getMaster] getName]] ? "fall" : "rise"}]
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set late [late_arrival $pin $corner $edge]
+            set early [early_arrival $pin $corner $edge]
+            if {$late eq "" || $early eq ""} continue
+            set late [expr {$late - $::at_rx_clk($corner,$edge)}]
+            set early [expr {$early - $::at_rx_clk($corner,$edge)}]
+            if {$late_max eq "" || $late > $late_max} { set late_max $late }
+            if {$early_min eq "" || $early < $early_min} { set early_min $early }
+        }
+        if {$late_max eq ""} continue
+        set credit 0.0
+        if {$name ne "free"} {
+            set gate [gate_of [lsearch -exact $region_names $name]]
+            set output [get_pins "[$gate getName]/GCLK"]
+            set credit [expr {[late_arrival $output $corner rise] - [early_arrival $output $corner rise]}]
+        }
+        say [format "%-6s %-10s %8.1f %8.1f %8.1f %8.1f" $corner $name $late_max $early_min $credit \
+            [expr {$late_max - $early_min - $credit}]]
+    }
+    foreach check {setup hold} {
+        with_output_to_variable text { report_clock_skew -clock rx_clk -scene $corner -$check -digits 3 }
+        set parts {}
+        foreach {pattern key} {{(-?[0-9.]+) source latency (\S+)} source {(-?[0-9.]+) target latency (\S+)} target
+                               {(-?[0-9.]+) clock uncertainty} uncertainty {(-?[0-9.]+) CRPR} crpr} {
+            if {[regexp $pattern $text -> value pin]} {
+                dict set parts $key $value
+                if {$key in {source target}} { dict set parts ${key}_pin $pin }
+            }
+        }
+        if {[dict size $parts] != 6} {
+            fail "$corner: the timer's $check skew report of rx_clk could not be read"
+            puts $text
+            continue
+        }
+        # The report adds the constraints' uncertainty, which is a margin of its own, not skew
+        set skew [expr {[dict get $parts source] + [dict get $parts target] + [dict get $parts crpr]}]
+        say [format "%-6s timer      %-5s skew %6.1f ps, %6.1f with the %.0f ps uncertainty: %s at %.1f, %s at %.1f, CRPR %.1f" \
+            $corner $check $skew [expr {$skew + [dict get $parts uncertainty]}] [expr {abs([dict get $parts uncertainty])}] \
+            [dict get $parts source_pin] [dict get $parts source] [dict get $parts target_pin] [expr {-[dict get $parts target]}] \
+            [expr {abs([dict get $parts crpr])}]]
+        if {$corner eq "ss" && abs($skew) > [dict get $limits skew_ps]} {
+            fail [format "%s skew %.1f ps with OCV at SS over the limit of %.1f ps" $check [expr {abs($skew)}] [dict get $limits skew_ps]]
+        }
     }
 }
 

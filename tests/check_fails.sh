@@ -109,6 +109,11 @@ expect upper_layers fail 'FAIL signal net .* uses M8 or M9'
 # Trunk report against a 10 ps skew limit
 run trunk TRUNK_DB="$good_db" TRUNK_REPORT="$cases/trunk_tight.txt" TRUNK_MAX_SKEW_PS=10 $pnr scripts/trunk_report.tcl
 expect trunk fail 'FAIL skew [0-9.]+ ps at SS over the limit of 10'
+expect trunk fail 'FAIL (setup|hold) skew [0-9.]+ ps with OCV at SS over the limit of 10'
+
+# Hold-cell count on a layout before any hold repair
+run hold_classes HOLD_DB="$build/scan.odb" $pnr scripts/hold_classes.tcl
+expect hold_classes fail 'FAIL no hold cells found'
 
 echo "check_fails: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
