@@ -1,0 +1,139 @@
+Hold cells by class
+===================
+
+The frozen lane carried 5,859 hold cells after its ECO stage, against the
+plan's 2,000. ``make hold-classes`` counts the cells that hold repair named
+after each stage that adds them (clock tree, routing, and the two ECO runs),
+and sorts each one by the pin at the end of its chain: a memory input, a scan
+input, a flop's data input in the same clock region as its launching flop or
+in another, an input or output port, or other logic.
+
+Before: build of 32b54d1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Class
+     - after the tree
+     - after routing
+     - after the ECO
+   * - memory inputs (all pins)
+     - 1,657
+     - 1,659
+     - 1,660
+   * - scan shift within a region
+     - 438
+     - 1,436
+     - 1,621
+   * - functional, flop to flop within a region
+     - 280
+     - 1,027
+     - 1,242
+   * - functional, flop to flop between regions
+     - 290
+     - 773
+     - 968
+   * - ports
+     - 10
+     - 205
+     - 212
+   * - other (logic, between clocks, scan between regions)
+     - 117
+     - 153
+     - 156
+   * - total
+     - 2,792
+     - 5,253
+     - 5,859
+
+The routing stage added 2,461 cells, although no end missed hold on the
+global routes (worst hold +21.1 ps at SS and +0.7 ps at FF before its repair).
+The repair's own log gives the cause: 2,342 ends that met hold were padded
+"for coupling and variation", because the stage asked for a margin of 0 ps and
+the repair pads every end near that margin unless told to keep nothing in
+hand. Those cells land in the classes of the ends that were closest to 0 ps,
+so they grew every class but the memory inputs, which the tree stage had
+already taken to a 15 ps margin.
+
+Fixes
+-----
+
+* Routing repairs only the ends that miss hold. The final ECO stage now
+  repairs func hold on the extracted wires before it repairs shift, so a few
+  picoseconds lost between the global routes and the extracted wires are
+  mended where they are seen, with the routed cells locked.
+* The macros' clock pins no longer load the leaf nets of their region (see
+  the trunk report record): each group of macros has its own copy of its
+  leaf's driver. This moved the macro clock pins of the FFT and slicer
+  regions up to 30 ps earlier, towards the flops that launch into them.
+
+After: build of 7f4c0ee
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Class
+     - after the tree
+     - after routing
+     - after the ECO
+   * - memory inputs, write data
+     - 1,149
+     - 1,149
+     - 1,149
+   * - memory inputs, addresses and enables
+     - 335
+     - 335
+     - 335
+   * - scan shift within a region
+     - 442
+     - 443
+     - 443
+   * - functional, flop to flop between regions
+     - 308
+     - 322
+     - 375
+   * - functional, flop to flop within a region
+     - 253
+     - 254
+     - 254
+   * - other (logic, between clocks, ports, scan between regions)
+     - 69
+     - 75
+     - 82
+   * - total
+     - 2,556
+     - 2,578
+     - 2,638
+
+The routing stage now adds 22 cells, the func ECO none (no end missed hold on
+the extracted wires), and the shift ECO 60.
+
+What remains
+------------
+
+The memory inputs hold 1,484 of the 2,638 cells: 1,149 on the 1,204
+write-data pins, about one delay cell a pin, and 335 on the address and
+enable pins. The memories ask for 50 ps of hold at every corner and the
+specification adds 8 ps of hold uncertainty, while a scan flop's
+clock-to-output at FF is 33 to 50 ps. The tree stage keeps 10 ps more at the
+memories because their timing rests on a typical view only, so each
+flop-to-memory path needs 15 to 30 ps of delay: one HB1 or HB2 cell. Pulling
+the memories' clock pins earlier would spare these cells, but the
+specification's 60 ps skew covers the memories' clock pins with the flops,
+and the trunk report leaves only about 10 ps of it unused at SS.
+
+Scan shift within a region (443) and functional paths within a region (254)
+are direct flop-to-flop connections whose capture flop sits on a later leaf
+of the same tree, by up to the region's spread of 7 to 20 ps at SS. A scan
+input asks for about 7 ps of hold at FF after a clock-to-output of about
+33 ps, so a hop needs a cell once its capture clock is some 20 ps later than
+its launch. Paths between regions (375) see the difference between region
+means as well, up to 16 ps at SS.
+
+The figures rest on the memories' typical-only timing views and are
+estimates. Commands: ``make hold-classes`` on each build; the counts before
+came from the same script on the build of 32b54d1.
