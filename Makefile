@@ -103,12 +103,22 @@ $(BUILD)/routed.def: $(BUILD)/routed.odb
 # Hold repair of both modes on the routed layout
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/eco_setup.tcl flow/clocks.tcl flow/report_corners.tcl $(SDC) constraints/rx_lane_shift.sdc $(SETTINGS) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/eco_setup.tcl flow/extract.tcl flow/clocks.tcl flow/report_corners.tcl $(SDC) constraints/rx_lane_shift.sdc $(SETTINGS) FORCE
 	$(call stamp)
 
+# Extract a routed DEF with OpenROAD's extractor, as sign-off does: $(call extract,NAME)
+define extract
+	@echo "extract: $(1).def, log in $(BUILD)/$(1)_extract.log"
+	@EXTRACT_DEF=$(BUILD)/$(1).def EXTRACT_SPEF=$(BUILD)/$(1).spef openroad -exit -no_splash -threads 4 flow/extract.tcl \
+	  > $(BUILD)/$(1)_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)_extract.log; exit 1; }
+endef
+
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call extract,routed)
 	ECO_MODE=func ECO_FROM=routed ECO_TO=eco_func $(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_func.log
+	$(call extract,eco_func)
 	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco $(PNR) $(PNR_ROUTE_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	$(call extract,eco)
 	$(PNR) $(PNR_FLAGS) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/eco_setup.log
 
 # Final DEF, netlist and the merged GDS

@@ -40,7 +40,9 @@ proc mode_hold {label} {
             [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $ends]
     }
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/$from.spef
+}
 mode_hold "routed"
 
 # Note each cell's place, so that moved cells can be found after legalizing
@@ -117,6 +119,3 @@ if {[file exists $build/${to}_drc.rpt]} {
     close $file
 }
 puts "eco: $markers violations left by the router"
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-mode_hold "after repair"

@@ -7,7 +7,9 @@ source flow/clocks.tcl
 set ::clock_tree_built 1
 load_corners eco
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/eco.spef
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -296,8 +296,11 @@ if {$timed} {
         read_sdc $sdc
         source $platform/setRC.tcl
         set_propagated_clock [all_clocks]
-        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-        say "$mode: parasitics extracted"
+        set spef [file rootname $database].spef
+        foreach corner {ss ff} {
+            read_spef -corner $corner $spef
+        }
+        say "$mode: parasitics read from $spef"
         foreach corner {ss ff} {
             foreach side {max min} {
                 set check [expr {$side eq "max" ? "setup" : "hold"}]

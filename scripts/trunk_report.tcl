@@ -37,8 +37,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    say "parasitics extracted from the routed wires"
+    set spef [file rootname $database].spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    say "parasitics of the routed wires read from $spef"
 } else {
     # Route the tree globally: a fresh session prices the unrouted trunk as thin M5, 40 to 60 ps
     # slower on the east leg than its routes
