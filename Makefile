@@ -18,7 +18,7 @@ export TOP TAPS PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC
 
-.PHONY: all synth floorplan scan taps pdn place cts route eco gds trunk-report picture ir early check-floorplan check-route check-fails clean FORCE
+.PHONY: all synth floorplan scan taps pdn place cts route eco gds trunk-report picture ir early check-floorplan check-route check-fails views views-check-fails clean FORCE
 
 all: place picture ir
 
@@ -287,3 +287,86 @@ reset-check: $(BUILD)/synth.v
 
 # Equivalence of the routed netlist with the RTL
 include tools/eqcheck.mk
+
+# Hand-off views of the final layout, each read back by the timer or the layout tool
+VIEWS := build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_LOGS := $(VIEWS)/logs
+VIEWS_FROM := $(BUILD)/eco.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# Largest difference between the Liberty model and flat timing, in ps. Table interpolation alone parts
+# them by under half a picosecond, while a lost derate, a port driver in the arcs or a view of the wrong
+# corner moves an arc by 20 ps or more
+VIEWS_TOLERANCE := 3
+
+# Run a step with its log, showing its own lines: $(call views_step,NAME,COMMAND)
+define views_step
+	@echo "views: $(1), log in $(VIEWS_LOGS)/$(1).log"
+	@$(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
+	  || { grep -E '^(views|check_views|trunk_report)|rror' $(VIEWS_LOGS)/$(1).log | tail -30; echo "views: FAIL $(1)"; exit 1; }
+	@grep -E '^(views|check_views|trunk_report)' $(VIEWS_LOGS)/$(1).log || true
+endef
+
+# Time the model against flat timing at a corner: $(call views_timing,CORNER)
+define views_timing
+	$(call views_step,timing_flat_$(1),VIEWS_SIDE=flat VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_WORK)/rx_lane_func_model.sdc \
+	  VIEWS_DB=$(BUILD)/eco.odb VIEWS_FIGURES=$(VIEWS_WORK)/flat_$(1).txt $(PNR) $(PNR_FLAGS) scripts/check_views_timing.tcl)
+	$(call views_step,timing_model_$(1),VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_WORK)/rx_lane_func_model.sdc \
+	  VIEWS_LIB=$(VIEWS)/rx_lane_$(1).lib VIEWS_FIGURES=$(VIEWS_WORK)/model_$(1).txt $(PNR) $(PNR_FLAGS) scripts/check_views_timing.tcl)
+	$(call views_step,compare_$(1),python3 scripts/check_views_compare.py --corner $(1) --tolerance $(VIEWS_TOLERANCE) \
+	  --flat $(VIEWS_WORK)/flat_$(1).txt --model $(VIEWS_WORK)/model_$(1).txt)
+endef
+
+# Read a mode's constraints with the netlist, first the source, then the written file: $(call views_sdc,MODE)
+define views_sdc
+	$(call views_step,check_sdc_$(1)_source,VIEWS_DIR=$(VIEWS) CHECK_VIEW=sdc CHECK_MODE=$(1) CHECK_SDC=constraints/rx_lane_$(1).sdc \
+	  CHECK_REPORT=$(VIEWS_WORK)/check_setup_$(1)_source.txt $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_sdc_$(1),VIEWS_DIR=$(VIEWS) CHECK_VIEW=sdc CHECK_MODE=$(1) CHECK_SDC=$(VIEWS)/rx_lane_$(1).sdc \
+	  CHECK_REPORT=$(VIEWS_WORK)/check_setup_$(1).txt CHECK_SOURCE_REPORT=$(VIEWS_WORK)/check_setup_$(1)_source.txt \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+endef
+
+# The flow runs only where a final file is missing, so that a finished layout is taken as it stands
+views: $(if $(filter-out $(wildcard $(VIEWS_FROM)),$(VIEWS_FROM)),gds)
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	@date +%s > $(VIEWS_WORK)/start
+	$(call views_step,physical,VIEWS_DIR=$(VIEWS) $(PNR) $(PNR_FLAGS) flow/views/physical.tcl)
+	$(call views_step,corner_ss,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=ss $(PNR) $(PNR_FLAGS) flow/views/corner.tcl)
+	$(call views_step,corner_ff,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=ff $(PNR) $(PNR_FLAGS) flow/views/corner.tcl)
+	$(call views_step,sdc_func,VIEWS_DIR=$(VIEWS) VIEWS_MODE=func $(PNR) $(PNR_FLAGS) flow/views/sdc.tcl)
+	$(call views_step,sdc_shift,VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift $(PNR) $(PNR_FLAGS) flow/views/sdc.tcl)
+	@cp $(BUILD)/final.gds $(VIEWS)/rx_lane.gds
+	@echo "views: copied $(BUILD)/final.gds, the merged layout of sign-off, to $(VIEWS)/rx_lane.gds"
+	$(call views_step,compare_spef,python3 scripts/check_views_spef.py $(VIEWS)/rx_lane_ss.spef $(VIEWS)/rx_lane_ff.spef)
+	$(call views_step,check_gds,$(VIEWS_PYTHON) scripts/check_views_gds.py --gds $(VIEWS)/rx_lane.gds --top $(TOP) \
+	  --die "$$(sed -n 's/^die {\(.*\)}$$/\1/p' $(VIEWS_WORK)/layout.txt)")
+	$(call views_step,check_netlist,VIEWS_DIR=$(VIEWS) CHECK_VIEW=netlist CHECK_NETLIST=$(VIEWS)/rx_lane.v CHECK_SUPPLIES=0 \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_netlist_pg,VIEWS_DIR=$(VIEWS) CHECK_VIEW=netlist CHECK_NETLIST=$(VIEWS)/rx_lane_pg.v CHECK_SUPPLIES=1 \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_lef,VIEWS_DIR=$(VIEWS) CHECK_VIEW=lef $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_liberty_ss,VIEWS_DIR=$(VIEWS) CHECK_VIEW=liberty CHECK_LIB=$(VIEWS)/rx_lane_ss.lib \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_liberty_ff,VIEWS_DIR=$(VIEWS) CHECK_VIEW=liberty CHECK_LIB=$(VIEWS)/rx_lane_ff.lib \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_spef_ss,VIEWS_DIR=$(VIEWS) CHECK_VIEW=spef CHECK_CORNER=ss CHECK_SPEF=$(VIEWS)/rx_lane_ss.spef \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_step,check_spef_ff,VIEWS_DIR=$(VIEWS) CHECK_VIEW=spef CHECK_CORNER=ff CHECK_SPEF=$(VIEWS)/rx_lane_ff.spef \
+	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
+	$(call views_sdc,func)
+	$(call views_sdc,shift)
+	$(call views_step,trunk_report,TRUNK_DB=$(BUILD)/eco.odb TRUNK_REPORT=$(VIEWS)/trunk_report.txt \
+	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl)
+	$(call views_timing,ss)
+	$(call views_timing,ff)
+	@for view in $(VIEWS)/rx_lane* $(VIEWS)/trunk_report.txt; do \
+	  printf 'views: %-28s %12d bytes\n' $$(basename $$view) $$(stat -c %s $$view); \
+	done
+	@echo "views: PASS, every view read back, in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start) )) s"
+
+# The model check on a Liberty file with one arc shifted, and each read-back on its bad input
+VIEWS_CASES_FROM := $(VIEWS)/rx_lane_ss.lib $(VIEWS)/rx_lane_ss.spef $(VIEWS_WORK)/flat_ss.txt
+views-check-fails: $(if $(filter-out $(wildcard $(VIEWS_CASES_FROM)),$(VIEWS_CASES_FROM)),views)
+	PNR="$(PNR) $(PNR_FLAGS)" VIEWS_DIR=$(VIEWS) VIEWS_PYTHON=$(VIEWS_PYTHON) VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	  bash scripts/check_views_fails.sh
