@@ -60,6 +60,83 @@ foreach vt {L SL} {
 }
 remove_fillers
 global_route -start_incremental
+
+# Balance the rx_clk regions on these parasitics before any hold repair. The tree stage balanced
+# the region means on estimated wires, which priced the trunk's east leg about 15 ps lighter than
+# this extraction, so the east regions arrive late. A region whose gate or branch root is already
+# fed by a pad buffer gets another on that short net, as long as the spread of the means shrinks.
+if {$mode eq "func"} {
+    set regions [rx_clk_regions gates]
+    set entries [dict create free [[$block findInst rx_free_root_buffer] findITerm A]]
+    foreach name $region_names index {0 1 2 3 4} {
+        dict set entries $name [[gate_of $index] findITerm CLK]
+    }
+    proc entry_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    proc arrival_at {iterm corner} { late_arrival [entry_pin $iterm] $corner rise }
+    set means [dict create]
+    foreach corner {ss ff} {
+        dict for {name sinks} $regions {
+            set values [lmap iterm $sinks { set latency [sink_latency $iterm $corner]; expr {$latency eq "" ? [continue] : $latency} }]
+            dict set means $corner $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    proc imbalance {means} {
+        set sum 0.0
+        foreach corner {ss ff} {
+            set values [dict values [dict get $means $corner]]
+            set latest [tcl::mathfunc::max {*}$values]
+            foreach value $values { set sum [expr {$sum + ($latest - $value) ** 2}] }
+        }
+        return $sum
+    }
+    proc show_means {means} {
+        join [lmap corner {ss ff} {
+            format "%s %s" $corner [join [lmap {name value} [dict get $means $corner] { format "%s %.1f" $name $value }] ", "]
+        }] "; "
+    }
+    puts "eco: region means before balancing, [show_means $means]"
+    set pad_cell BUFx2_ASAP7_75t_SL
+    set pads 0
+    while {$pads < 12} {
+        # Weigh one more pad on each region that has one, priced as the last pad of its chain
+        set best ""
+        set best_score [expr {[imbalance $means] - 10.0}]
+        dict for {name entry} $entries {
+            set driver [[[$entry getNet] getFirstOutput] getInst]
+            if {![string match rx_pad_* [$driver getName]] && ![string match rx_eco_pad_* [$driver getName]]} continue
+            set trial $means
+            foreach corner {ss ff} {
+                set delay [expr {[arrival_at $entry $corner] - [late_arrival [entry_pin [$driver findITerm A]] $corner rise]}]
+                dict set trial $corner $name [expr {[dict get $means $corner $name] + $delay}]
+            }
+            if {[imbalance $trial] < $best_score} {
+                set best $name
+                set best_score [imbalance $trial]
+            }
+        }
+        if {$best eq ""} break
+
+        # Put the pad beside the gate or branch root, then take the region's mean along by its delay
+        set entry [dict get $entries $best]
+        set before [dict create ss [arrival_at $entry ss] ff [arrival_at $entry ff]]
+        set cell [$entry getInst]
+        lassign [$cell getLocation] x y
+        $cell setDoNotTouch 0
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $pad_cell -load_pins [entry_pin $entry] -buffer_name rx_eco_pad_${best}_$pads \
+            -net_name rx_eco_pad_net_${best}_$pads -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
+        $cell setDoNotTouch 1
+        [[[$entry getNet] getFirstOutput] getInst] setDoNotTouch 1
+        foreach corner {ss ff} {
+            set shift [expr {[arrival_at $entry $corner] - [dict get $before $corner]}]
+            dict set means $corner $best [expr {[dict get $means $corner $best] + $shift}]
+        }
+        incr pads
+        puts [format "eco: pad on %s, region means %s" $best [show_means $means]]
+    }
+    puts "eco: $pads pad buffers balance the regions, [show_means $means]"
+}
+
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 3 -hold_missed_only -skip_last_gasp
 
