@@ -63,24 +63,27 @@ Fixes
 * Routing repairs only the ends that miss hold. The final ECO stage now
   repairs func hold on the extracted wires before it repairs shift, so a few
   picoseconds lost between the global routes and the extracted wires are
-  mended where they are seen, with the routed cells locked.
+  mended where they are seen, with the routed cells locked. The ECO reads the
+  parasitics of OpenROAD's extractor, as sign-off does.
 * The macros' clock pins no longer load the leaf nets of their region (see
   the trunk report record): each group of macros has its own copy of its
   leaf's driver. This moved the macro clock pins of the FFT and slicer
   regions up to 30 ps earlier, towards the flops that launch into them.
 
-After: build of 7f4c0ee
+After: build of e46957a
 -----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12
+   :widths: 40 12 12 12 12
 
    * - Class
      - after the tree
      - after routing
-     - after the ECO
+     - after the func ECO
+     - after the shift ECO
    * - memory inputs, write data
+     - 1,149
      - 1,149
      - 1,149
      - 1,149
@@ -88,34 +91,45 @@ After: build of 7f4c0ee
      - 335
      - 335
      - 335
+     - 335
    * - scan shift within a region
      - 442
+     - 443
      - 443
      - 443
    * - functional, flop to flop between regions
      - 308
      - 322
-     - 375
+     - 323
+     - 407
    * - functional, flop to flop within a region
      - 253
+     - 254
      - 254
      - 254
    * - other (logic, between clocks, ports, scan between regions)
      - 69
      - 75
-     - 82
+     - 76
+     - 94
    * - total
      - 2,556
      - 2,578
-     - 2,638
+     - 2,580
+     - 2,682
 
-The routing stage now adds 22 cells, the func ECO none (no end missed hold on
-the extracted wires), and the shift ECO 60.
+The routing stage now adds 22 cells. The func ECO times the layout on the
+extraction that sign-off uses, which showed 42 ends below 0 ps at FF (worst
+-3.8 ps) that the router's own extraction had not; after the ECO's balancing
+of the clock regions (see the clock skew record) 7 ends were left and took 2
+cells. The shift ECO takes 102, most of them between regions, where the three
+trees meet under scan_clk. The build of 7f4c0ee, before the ECO read sign-off's
+extraction, ended at 2,638.
 
 What remains
 ------------
 
-The memory inputs hold 1,484 of the 2,638 cells: 1,149 on the 1,204
+The memory inputs hold 1,484 of the 2,682 cells: 1,149 on the 1,204
 write-data pins, about one delay cell a pin, and 335 on the address and
 enable pins. The memories ask for 50 ps of hold at every corner and the
 specification adds 8 ps of hold uncertainty, while a scan flop's
@@ -124,16 +138,18 @@ memories because their timing rests on a typical view only, so each
 flop-to-memory path needs 15 to 30 ps of delay: one HB1 or HB2 cell. Pulling
 the memories' clock pins earlier would spare these cells, but the
 specification's 60 ps skew covers the memories' clock pins with the flops,
-and the trunk report leaves only about 10 ps of it unused at SS.
+and the trunk report leaves only about 6 ps of it unused at SS.
 
 Scan shift within a region (443) and functional paths within a region (254)
 are direct flop-to-flop connections whose capture flop sits on a later leaf
 of the same tree, by up to the region's spread of 7 to 20 ps at SS. A scan
 input asks for about 7 ps of hold at FF after a clock-to-output of about
 33 ps, so a hop needs a cell once its capture clock is some 20 ps later than
-its launch. Paths between regions (375) see the difference between region
-means as well, up to 16 ps at SS.
+its launch. Paths between regions (407) see the difference between region
+means as well, which the ECO brings within 17 ps at SS and 25 ps at FF, and
+in shift the three trees meet under scan_clk.
 
 The figures rest on the memories' typical-only timing views and are
-estimates. Commands: ``make hold-classes`` on each build; the counts before
-came from the same script on the build of 32b54d1.
+estimates. Commands: ``make hold-classes``, which ``make signoff`` runs, on the
+clean build of e46957a; the counts before came from the same script on the
+build of 32b54d1.
