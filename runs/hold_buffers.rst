@@ -146,7 +146,7 @@ of the same tree, by up to the region's spread of 7 to 20 ps at SS. A scan
 input asks for about 7 ps of hold at FF after a clock-to-output of about
 33 ps, so a hop needs a cell once its capture clock is some 20 ps later than
 its launch. Paths between regions (407) see the difference between region
-means as well, which the ECO brings within 17 ps at SS and 25 ps at FF, and
+means as well, which the ECO brings within 14 ps at SS and 25 ps at FF, and
 in shift the three trees meet under scan_clk.
 
 The figures rest on the memories' typical-only timing views and are
