@@ -340,8 +340,6 @@ stay low in shift. ``scan_out`` is gated with ``scan_en`` and stays low while
 time capture on scan_clk at 10 ns, with the functional inputs held and the
 outputs blocked. At-speed capture is not timed.
 
-.. figure-from-final-run
-
 .. list-table::
    :header-rows: 1
 
@@ -354,43 +352,39 @@ outputs blocked. At-speed capture is not timed.
    * - 0
      - 2,363
      - 65
-     - 2
+     - 0
      - 2,362
      - inverted
-   * - 1
-     - 2,364
-     - 0
-     - 1
-     - 2,364
-     - as driven
    * - 2, 5, 8, 10, 13
      - 2,363
      - 0
      - 0
      - 2,363
      - inverted
-   * - 3, 4, 6, 7, 9, 11, 12, 14, 15
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14
      - 2,364
      - 0
      - 0
      - 2,364
      - as driven
+   * - 15
+     - 2,364
+     - 0
+     - 2
+     - 2,364
+     - as driven
 
-.. figure-from-final-run
-
-The chains above are those of ``make scan-shift`` on the placed lane of
-commit 93d67ce, in which all 16 chains passed (see the run record "Scan shift
-of the placed lane"). The routed lane of commit 57a2bbd had 16 chains of 2,363
-to 2,364 flops. The chains have since been stitched region by region, so the
-final run will replace the lengths and latch counts.
+The chains are those that ``make scan-shift-routed`` traced on the routed
+layout of commit e46957a and shifted through its final netlist in the
+simulator: all 16 chains passed (``make signoff`` on that commit). The two
+lock-up latches of chain 15 stand where it changes clock tree.
 
 The kit's scan flops have only an inverted output, so a chain with an odd
 number of flops returns its data inverted. The 65 falling-edge flops that
 capture the ADC stand at the head of chain 0 and take a bit in the cycle it
 is driven, which makes that chain's shift one cycle shorter than its flop
-count. Lock-up latches join the host_clk and hclk flops to rx_clk chains
-where a chain changes tree. The synchronizer flops and the memories are on no
-chain, and the memories' enables follow the chain contents while they shift,
+count. The synchronizer flops and the memories are on no chain, and the
+memories' enables follow the chain contents while they shift,
 so your patterns must treat the memory outputs as unknown.
 
 The chains of the four lanes are independent. If you join chains of two lanes,
@@ -402,46 +396,71 @@ patterns.
 Views
 -----
 
-``make views`` builds all views from the final layout into the build folder
-(``build/``). No view is committed, so build them from the commit that you
-take.
+``make views`` builds every view from the final layout into ``build/views/``
+and reads each one back: the layout in KLayout, the abstract, netlists,
+parasitics and constraints in the layout tool, and each timing model in the
+timer. It fails on a view that is missing, empty or unreadable. No view is
+committed, so build them from the commit that you take.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Corner
      - Contents
-   * - layout (GDS)
+   * - layout
+     - ``rx_lane.gds``
      - none
-     - the lane merged with the standard cells' layouts. The three memory
-       cells are empty, because the memories ship no layout, so your merge
-       must supply them.
-   * - abstract (LEF)
+     - the lane merged with the standard cells' layouts, as sign-off judged
+       it. The three memory cells are empty, because the memories ship no
+       layout, so your merge must supply them.
+   * - abstract
+     - ``rx_lane.lef``
      - none
-     - outline, signal pins, M9 supply pins and blockages
-   * - timing model (Liberty), SS
+     - the die as SIZE, the 269 signal pins on M5 and M7 at the north edge,
+       VDD and VSS pins on the M9 straps, and blockages of M1 to M8 over the
+       whole die (M8 holds the lane's own supply straps)
+   * - timing model
+     - ``rx_lane_ss.lib``
      - SS
      - port timing of the lane, written in a session that reads the slow
        corner alone
-   * - timing model (Liberty), FF
+   * - timing model
+     - ``rx_lane_ff.lib``
      - FF
      - the same at the fast corner, from a separate session
-   * - netlist with supply pins
-     - none
-     - VDD and VSS on each cell, for LVS and power-aware checks
-   * - netlist without supply pins
+   * - netlist
+     - ``rx_lane.v``
      - none
      - for timing and simulation
-   * - parasitics (SPEF)
-     - SS and FF, one file each
-     - the routed wires, extracted at each corner
-   * - constraints, func and shift
-     - both
-     - plain SDC that sources no other script
-   * - trunk report
+   * - netlist with supply pins
+     - ``rx_lane_pg.v``
+     - none
+     - VDD and VSS on each cell, for LVS and power-aware checks
+   * - parasitics
+     - ``rx_lane_ss.spef``, ``rx_lane_ff.spef``
      - SS and FF
-     - rx_clk insertion, skew and gating on the routed wires
+     - the routed wires as sign-off extracts them. The kit has one set of
+       extraction rules, so both files hold the same values.
+   * - constraints
+     - ``rx_lane_func.sdc``, ``rx_lane_shift.sdc``
+     - both
+     - plain SDC with every figure resolved, which your timer reads alone
+   * - trunk report
+     - ``trunk_report.txt``
+     - SS and FF
+     - rx_clk insertion, spread and skew by region on the routed wires
+
+The timing models were written from the func constraints without their
+port driving cells, because the model writer would otherwise count the
+driver of the clock pin into every arc. Their clock-to-output arcs leave the
+derates out, while the setup and hold arcs include them, so time the
+``rx_lane`` cell under the same 5% derates as the func constraints. The reset inputs carry no arcs, since they are
+bounded by a maximum delay without a clock, and ``scan_out`` has no timing in
+the func models. ``make views`` compares each model's setup, hold and
+clock-to-output at the ADC, FEC and AHB ports with the lane's own flat timing
+at the same corner and fails beyond 3 ps.
 
 What rests on an estimate
 -------------------------
