@@ -13,28 +13,32 @@ What the 71 ps is
 The trunk report now asks the timer for the skew of rx_clk between launch
 and capture registers that a path joins, at each corner, with the
 constraints' 5% derates and path pessimism removal, on the routed layout and
-the parasitics that sign-off extracts. The timer's figure adds the clock
-uncertainty of the check, and its worst pair at first was the regional
-gate's enable check, which is the plan's one-cycle path into a gate clocked
-early on the trunk. The report leaves that check out and gives the skew with
-and without the uncertainty.
+the parasitics that sign-off extracts. The timer's own report adds the clock
+uncertainty of the check, and its worst pair at first was a regional gate's
+enable check, which is the plan's one-cycle path into a gate clocked early on
+the trunk. The report leaves that check out and gives the skew with and
+without the uncertainty.
 
-On the build of 32b54d1, the worst pair of rx_clk in func at SS read:
+Sign-off's ``clock_skew_ns`` follows the larger of the setup and hold skew of
+rx_clk in func at SS, without the uncertainty: on the clean build of e46957a
+it records 55.0 ps where the trunk report gives 54.1 ps (setup) and 53.7 ps
+(hold), the difference being the two timers' own. On the build of 32b54d1,
+whose layout matches that of 47ddab4, the trunk report on sign-off's
+extraction gives:
 
 ::
 
-  Clock rx_clk
-    318.0 source latency g_lane[2].u_slicer.index_q[9][1]$_DFF_P_/CLK ^
-   -253.8 target latency g_lane[2].u_pteq.u1_index[1]$_DFF_P_/CLK ^
-     20.0 clock uncertainty
-    -12.7 CRPR
-  --------------
-     71.6 setup skew
+  ss     all          37367    277.8             331.4     53.6
+  ss     timer      setup skew   59.1 ps,   79.1 with the 20 ps uncertainty
+  ss     timer      hold  skew  -72.3 ps,  -80.3 with the 8 ps uncertainty:
+         u_clocking.u_rx_reset.q$_DFF_P_/CLK at 249.5,
+         g_lane[2].u_slicer.state_ren_q$_DFF_P_/CLK at 329.7, CRPR 7.8
 
-That is the 71 ps of the record: rx_clk, mode func, corner SS, setup, with
-the 20 ps setup uncertainty of rx_clk counted in. The skew itself was 51.6 ps.
-This report counts the uncertainty apart, because the specification gives it
-as a margin of its own.
+So the 71 ps of the frozen lane's record was the hold skew of rx_clk at SS
+in func, from the ungated branch to a late slicer register, and it was over
+the specification's 60 ps. The earlier trunk report had missed it, because it
+took the spread of late arrivals only and priced the wires with the router's
+own extraction (30.6 ps).
 
 Causes and fixes
 ----------------
@@ -63,40 +67,41 @@ walk of the slicer tree with the latency of every buffer.
 Before and after
 ----------------
 
-Figures in ps at SS, trunk report on the routed layout. The first two columns
-rest on the router's extraction, the last on sign-off's.
+Figures in ps at SS, trunk report on the routed layout. The first column
+rests on the router's extraction, the others on sign-off's; 7f4c0ee was
+measured on the router's extraction only.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - 32b54d1, router's extraction
      - 32b54d1
-     - 7f4c0ee
      - e46957a
    * - insertion, latest sink
      - 324.9
-     - 310.5
+     - 331.4
      - 320.6
    * - spread of late arrivals, all sinks
      - 43.7
-     - 29.8
+     - 53.6
      - 29.7
-   * - region means, earliest to latest
-     - 284.9 to 300.7
-     - 286.2 to 302.5
-     - 298.3 to 312.1
    * - timer's setup skew, 5% OCV, CRPR
      - 51.6
-     - 48.8
+     - 59.1
      - 54.1
    * - timer's hold skew, 5% OCV, CRPR
      - 59.5
-     - 50.4
+     - 72.3
      - 53.7
-   * - the same with the uncertainty (setup, hold)
-     - 71.6, 67.5
-     - 68.8, 58.4
-     - 74.1, 61.7
+   * - sign-off's ``clock_skew_ns``
+     - 
+     - 71 (47ddab4)
+     - 55.0
+
+The build of 7f4c0ee, with the memory groups and the strong memory clock
+buffers but before the ECO read sign-off's extraction, gave 29.8 ps of spread
+and 48.8 ps and 50.4 ps of skew on the router's extraction.
 
 On the clean build of e46957a (``make signoff``), the trunk report gives:
 
@@ -114,9 +119,10 @@ On the clean build of e46957a (``make signoff``), the trunk report gives:
 The worst setup pair runs from the FFT region's late tail (316.2 ps) to an
 equalizer register at 254.3 ps early arrival, and the worst hold pair from
 the input unit's ``fft_first`` (254.7 ps) to the FFT's tail queue
-(316.2 ps). Both are within the 60 ps, with 6 ps to spare. Counted with the
-uncertainty, the setup figure is 74.1 ps, over 60 ps. The report judges the
-skew without it, and the README and the design review say so.
+(316.2 ps). Both are within the 60 ps, with 6 ps to spare, and the whole
+sign-off run of e46957a records ``clock_skew_ns`` = 0.055. Counted with the
+uncertainty, the setup figure would be 74.1 ps; the report judges the skew
+without it, as sign-off does.
 
 The report also bounds each region's skew over every pair of its sinks,
 crediting only the gate's own output as the common path (at SS: input 18.7,
