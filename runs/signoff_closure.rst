@@ -109,7 +109,8 @@ Every one is the first stage of a pipelined multiplier: a registered factor
 fans out into the partial-product selection (AO33, AO222), then two full
 adders and the carry logic into the stage register. Logic depth limits it:
 in the excerpt below the data takes 608 ps from the clock pin through the
-flop and 13 cells, against a capture clock 31 ps later than the launch.
+flop and 13 cells, against a capture clock that arrives 48 ps before the
+launch clock under the derates, 26 ps of which come back as path pessimism.
 
 ::
 
