@@ -84,8 +84,6 @@ each direction, the two arrays offset by 25 um. The lane's drop was solved
 with each rail fed only where its straps cross the pads of that rail, with
 the pads in these places from the lane's lower left die corner:
 
-.. figure-from-final-run
-
 .. list-table::
    :header-rows: 1
 
@@ -102,8 +100,8 @@ the pads in these places from the lane's lower left die corner:
      - 15 (five columns, three rows)
      - 45
 
-The feed points were written from the final DEF of commit 47ddab4 by
-``make bump-sources``. Place each lane with a VDD pad centre 12.5 um east and
+The feed points are written from the final DEF by ``make bump-sources``; the
+build of commit e46957a gives the same points. Place each lane with a VDD pad centre 12.5 um east and
 12.5 um north of its lower left corner. A lane pitch that is a multiple of
 50 um, such as 300 um, keeps all four lanes on that alignment. Any other
 alignment moves the feed points and needs a new drop run.
@@ -113,8 +111,6 @@ cells, and the drops of the chip and the lane add. The lane takes its measured
 drop out of the 3%, and the chip's grid, bumps and package must stay within
 the rest, at the load of all four lanes.
 
-.. figure-from-final-run
-
 .. list-table::
    :header-rows: 1
 
@@ -123,21 +119,18 @@ the rest, at the load of all four lanes.
      - Worst point
      - Left for the chip
    * - VDD
-     - 1.60% (11.2 mV)
+     - 1.65% (11.5 mV)
      - a coefficient memory of tone lane 2, at (142.8, 79.8) um
-     - 1.40% (9.8 mV)
+     - 1.35% (9.5 mV)
    * - VSS
-     - 2.36% (16.5 mV)
+     - 2.14% (15.0 mV)
      - a tone-state memory of tone lane 0, at (165.0, 16.4) um
-     - 0.64% (4.5 mV)
+     - 0.86% (6.0 mV)
 
-.. figure-from-final-run
-
-These figures come from the sign-off drop analysis (``--only power,ir``) on
-the build of commit 47ddab4, with the feed points above and the lane
-drawing 160.1 mW on the workload (about 229 mA at 0.7 V). That build had the
-die margins of the first outline, so the final run will replace them. The
-worst points lie at memories between pads. VSS has fewer pads over the lane
+These figures come from the drop analysis of the whole sign-off run of
+commit e46957a, with the feed points above and the lane drawing 163.6 mW on
+the workload (about 234 mA at 0.7 V). They are estimates, because the
+memories' power is the specification's. The worst points lie at memories between pads. VSS has fewer pads over the lane
 than VDD, which leaves it the smaller share for the chip.
 
 Clocks
@@ -148,53 +141,47 @@ rx_clk runs as a trunk on M6 and M7 to five regional gates, and host_clk and
 hclk have small trees near their pins, each delayed to the mean latency of
 rx_clk so that the three trees clock together in shift.
 
-.. figure-from-final-run
-
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Latency from the pin, SS
-     - Latency from the pin, FF
+     - Mean latency at the registers, SS
+     - Mean latency at the registers, FF
      - What your top balances to it
    * - rx_clk
      - 680 ps
      - 20 ps, 8 ps
-     - 307.6 ps to the latest sink, skew 30.6 ps
-     - 197.8 ps to the latest sink, skew 28.5 ps
+     - 285.9 ps; 320.6 ps to the latest sink, skew 54.1 ps
+     - 191.5 ps; 216.8 ps to the latest sink
      - nothing inside the lane (route it with its ADC bus)
    * - host_clk
      - 1 ns
      - 30 ps, 8 ps
-     - 289.0 ps mean
-     - not recorded
+     - 264.6 ps
+     - 159.8 ps
      - the host_clk flops of the FEC decoder
    * - hclk
      - 2.5 ns
      - 75 ps, 8 ps
-     - 290.1 ps mean
-     - not recorded
+     - 273.9 ps
+     - 170.0 ps
      - the hclk flops of the bus fabric
    * - scan_clk
      - 10 ns
      - 75 ps, 8 ps
-     - 404 ps mean, in shift
-     - not recorded
+     - 395.9 ps, in shift
+     - 249.7 ps, in shift
      - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
 
-.. figure-from-final-run
-
-The rx_clk figures are those of the trunk report on the routed wires of the
-build of commit 47ddab4, without derates. The host_clk and hclk means come
-from the tree stage of the frozen lane (see the run record "Clock tree and the
-rx_clk trunk", section After the RTL freeze). The scan_clk mean is that of
-the port-skew items of the whole sign-off run of commit 47ddab4. The same run
-records a clock skew of 71 ps, which it does not judge and does not attribute
-to a clock (see the run record "Whole sign-off run of the frozen lane",
-section Not judged by the command). rx_clk skew with the 5% derates on the
-routed, extracted database has not been measured yet.
+The mean latencies are those of the port budget items of the whole sign-off
+run of commit e46957a, from each clock's pin to the mean arrival at the
+registers of its ports, on extracted wires with the 5% derates. The latest
+sink and the skew of rx_clk come from the trunk report on the same build
+(see the run record "rx_clk skew with 5% OCV"): the skew is that between
+registers joined by a path, with path pessimism removed and without the
+uncertainty, and sign-off records 55.0 ps for it.
 
 rx_clk comes with the ADC data, and the ADC budget counts from the rx_clk edge
 at the lane's pin. The lane absorbs its insertion delay, so you balance
@@ -473,10 +460,9 @@ paths into and out of the memories, the 50 ps of hold that each memory input
 asks, and the clock latencies, which include the memories' clock pin loads.
 The Liberty views carry these estimates into your timing.
 
-.. figure-from-final-run
-
 The memories' power is the specification's, 1.1 mW for each
 ``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
-each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane. The lane's
-160.1 mW on the workload (whole sign-off run of commit 47ddab4) and both drop
-figures rest on them and are estimates.
+each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane, to which
+sign-off adds what their Liberty views state (99.5 mW in the memories in
+all). The lane's 163.6 mW on the workload (whole sign-off run of commit
+e46957a) and both drop figures rest on them and are estimates.
