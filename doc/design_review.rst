@@ -9,12 +9,12 @@ The plan was changed as each row's fix says, and the specification and the
 interface document describe the changed design.
 
 The last column names the test or run that now covers each finding, the run
-in which it was seen and its result. Where that test is still being written,
-the row says "being closed" and gives what covers the finding now.
+in which it was seen and its result.
 
-Most rows rest on the whole sign-off run of commit 47ddab4 (see the run record
-"Whole sign-off run of the frozen lane"), which ended SIGNOFF PASS with 28
-checks passed. Its bench check ran the eleven runs of the lane bench on the
+Most rows rest on the whole sign-off run of a clean build of commit e46957a
+(see the run record "Whole sign-off run of the closed lane"), which ended
+SIGNOFF PASS with 28 checks passed, and on the project's own checks that
+``make signoff`` ran on the same build. Its bench check ran the eleven runs of the lane bench on the
 RTL frozen at commit 46f7359. The unit benches were last recorded in the clean
 CI run of commit 485f26a, before the freeze. Figures that involve a memory
 rest on its typical-only views and are estimates.
@@ -36,8 +36,8 @@ rest on its typical-only views and are estimates.
        edge. Region boxes sized from the first synthesis.
      - Floorplan check on the first placed layout (T = 2, 26 macros, the
        reorder macros as two back-to-back pairs): pass. The same check on the
-       routed layout of 57a2bbd (``make check-route``): pass. Whole sign-off
-       run of 47ddab4: SIGNOFF PASS, its placement and macros checks
+       routed layout of e46957a (``make signoff``): pass. Whole sign-off
+       run of e46957a: SIGNOFF PASS, its placement and macros checks
        included.
    * - 2
      - Enable registers clocked at the trunk point sit 165 ps before the
@@ -46,15 +46,16 @@ rest on its typical-only views and are estimates.
      - high
      - Every rx_clk sink balanced to one latency. The enable register sits
        beside its gate with no logic after it.
-     - Being closed: rx_clk skew with the 5% derates on the routed,
-       extracted database. Now the trunk report on the routed wires of the
-       47ddab4 build, without derates, gives insertion 307.6 ps and skew
-       30.6 ps at SS, 197.8 ps and 28.5 ps at FF, within 380 ps and 60 ps
-       (estimate). ``make check-route`` on the build of ae1afa2, whose slack
-       item counts the clock gating checks: func setup +10.3 ps at SS
-       (estimate). Whole sign-off run of 47ddab4: SIGNOFF PASS, setup
-       +7.7 ps; it records ``clock_skew_ns`` 0.071 with no limit and no
-       clock named.
+     - Trunk report on the routed layout of e46957a with sign-off's
+       extraction (``make signoff``): insertion 320.6 ps at SS; skew between
+       registers joined by a path, with 5% OCV and path pessimism removed,
+       54.1 ps (setup) and 53.7 ps (hold) at SS: pass against 380 ps and
+       60 ps.
+       Whole sign-off run of e46957a: SIGNOFF PASS, its clock-gating checks
+       in the slack item included; ``clock_skew_ns`` 0.055. The frozen
+       lane's 0.071 was this skew on the build of 47ddab4, over the limit,
+       and was fixed at its causes (see the run record "rx_clk skew with 5%
+       OCV").
    * - 3
      - A host access meets the adaptation loop on one address: a read in the
        cycle of a write-back, a seed overwritten by the write-back, freeze
@@ -64,7 +65,7 @@ rest on its typical-only views and are estimates.
        an override of its write-back, freeze stops b and w only.
      - Lane bench runs host (seeds 1 and 2), with the same-address
        assertion of the macro models on in every run: pass in the bench check
-       of the whole sign-off run of 47ddab4. Tone-lane unit bench with host
+       of the whole sign-off run of e46957a. Tone-lane unit bench with host
        accesses and overrides at all 36 phases: pass in the clean CI run of
        485f26a.
    * - 4
@@ -74,7 +75,7 @@ rest on its typical-only views and are estimates.
      - Tail terms in a four-entry queue tagged with the symbol.
      - Lane bench run workload compares every FEC word with the model at
        T = 2, with new terms in every symbol: pass in the bench check of the
-       whole sign-off run of 47ddab4. Tone-lane unit bench at T = 2, 6 and 7:
+       whole sign-off run of e46957a. Tone-lane unit bench at T = 2, 6 and 7:
        pass in the clean CI run of 485f26a.
    * - 5
      - An offset change or a valid gap breaks a fixed 36-cycle schedule:
@@ -84,7 +85,7 @@ rest on its typical-only views and are estimates.
        start, and is dropped if it cannot start within 28 cycles.
      - Lane bench runs offsets (seeds 1 and 2) with the start-spacing and
        buffer assertions: pass in the bench check of the whole sign-off run
-       of 47ddab4. Input unit bench (gaps of 1 to 40 cycles at all 288
+       of e46957a. Input unit bench (gaps of 1 to 40 cycles at all 288
        phases, 600 offset writes): pass in the clean CI run of 485f26a. With
        alignment counted from reset, completions are at least 36 cycles
        apart, so no symbol is ever dropped.
@@ -95,7 +96,7 @@ rest on its typical-only views and are estimates.
      - The bridge's rx half is ungated and opens the addressed region's gate
        a cycle before it drives it.
      - Lane bench run disabled: pass in the bench check of the whole
-       sign-off run of 47ddab4.
+       sign-off run of e46957a.
    * - 7
      - One reset alone breaks the bridge: a phantom access after hresetn
        alone, a stale completion after rx_rst_n alone.
@@ -103,13 +104,14 @@ rest on its typical-only views and are estimates.
      - Each reset synchronized into the other domain and clearing both
        halves, ERROR while the rx side is in reset, a minimum reset length
        covering the round trip.
-     - Being closed: a FIFO reset test at the minimum reset length. Now
-       the lane bench runs resets (each reset alone, and all three together,
-       for exactly 40 ns) and reset_sweep pass in the bench check of the
-       whole sign-off run of 47ddab4. The host unit bench's sweeps of each
-       reset over a transfer pass in the clean CI run of 485f26a, and
-       ``make reset-check`` on 93d67ce (all three resets held 40 ns, RTL and
-       synthesized netlist) passes.
+     - FIFO reset unit bench (``make unit``): rx_rst_n alone, host_rst_n
+       alone and both, each held 40 ns, from random fill levels and clock
+       phases, with each reset placed in every rx_clk and host_clk cycle of
+       a pointer crossing, 216 cases a seed on seeds 1 to 4: no word
+       duplicated, lost or invented, flags as the interface document states;
+       pass (run record "FIFO resets"). Lane bench runs resets and
+       reset_sweep: pass in the bench check of the whole sign-off run of
+       e46957a. ``make reset-check`` on e46957a (RTL and netlist): pass.
    * - 8
      - The stock power grid cannot hold the static drop to 3% at about
        5.6 W/mm2 with 50 um bumps.
@@ -117,10 +119,10 @@ rest on its typical-only views and are estimates.
      - Feeds across each pad, near-solid M8 and M9, M7 straps, M5 and M6
        densest over the macro rows, sized by an IR run before routing.
      - IR estimate on the placed layout with the bump feeds (``make ir``):
-       1.34% at 100 mW of logic (estimate). Sign-off run ``--only power,ir``
-       on the 47ddab4 build with each rail fed at its own bumps: VDD 1.60%,
-       VSS 2.36% at 160.1 mW, pass against 3% (estimate, memory power from
-       the specification).
+       1.34% at 100 mW of logic (estimate). Whole sign-off run of e46957a
+       with each rail fed at its own bumps: VDD 1.65%, VSS 2.14% at
+       163.6 mW, pass against 3% (estimate, memory power from the
+       specification).
    * - 9
      - Chains of one clock each cannot be balanced within 5%, and stitching
        by location puts falling-edge flops behind rising-edge ones.
@@ -130,20 +132,22 @@ rest on its typical-only views and are estimates.
      - Floorplan check: 16 chains of 2,362 to 2,363 flops, within 5%.
        ``make scan-shift`` on the placed lane of 93d67ce: all 16 chains pass,
        with the falling-edge flops at the head of chain 0 and three lock-up
-       latches. ``make scan-shift-routed`` on the routed netlist of 57a2bbd,
-       before the chains were stitched region by region: all 16 chains pass.
-       Whole sign-off run of 47ddab4: shift slack passes at SS and FF.
+       latches. ``make scan-shift-routed`` on the routed netlist of e46957a:
+       16 chains of 2,363 to 2,364 flops, the 65 falling-edge flops at the
+       head of chain 0 and 2 lock-up latches, all pass. Whole sign-off run
+       of e46957a: shift slack passes at SS and FF.
    * - 10
      - The falling-edge ADC capture loses hold above about 330 ps of capture
        latency, below the 380 ps limit.
      - medium
      - A fixed delay of about 70 ps on each ADC input ahead of the capture
        flops.
-     - Being closed: the hold buffers counted by class, which shows the
-       delay that the ADC inputs take. The flow adds no fixed delay of its
-       own, and hold repair pads the ADC inputs with the other ends. Now the
-       whole sign-off run of 47ddab4 passes hold at SS and FF on every end,
-       the ADC inputs included (worst hold +3.6 ps, estimate).
+     - Whole sign-off run of e46957a: hold passes at SS and FF on every
+       end, the ADC inputs included (worst hold +4.1 ps at FF, estimate), and
+       the ADC ports' register skew is 10.1 ps at SS. The flow adds no fixed
+       delay of its own: with the capture flops at 286 to 296 ps, well below
+       the 330 ps at which hold would fail, hold repair pads only the inputs
+       that need it (make hold-classes: 17 hold cells at ports in all).
    * - 11
      - Choosing T by cell count alone can move the lane off 42 macros.
      - medium
@@ -151,7 +155,7 @@ rest on its typical-only views and are estimates.
        85,000.
      - Run record of the first synthesis: 219,974 cells at T = 6, so T = 2
        by the rule. The floorplan check counts 18 + 4T macros, on the routed
-       layout of 57a2bbd too (``make check-route``): pass.
+       layout of e46957a too (``make signoff``): pass.
    * - 12
      - A 46-bit word read as two accesses spans two symbols, so a value
        near 2^32 reads 2^32 too large.
@@ -159,7 +163,7 @@ rest on its typical-only views and are estimates.
      - A low-half read takes the whole word and a holding register serves
        the high half.
      - Lane bench run host polls error power across 2^32: pass in the
-       bench check of the whole sign-off run of 47ddab4.
+       bench check of the whole sign-off run of e46957a.
    * - 13
      - Two bins of one lane leave the transform in one cycle.
      - low
@@ -175,7 +179,7 @@ rest on its typical-only views and are estimates.
      - w and b are not updated for a tone whose active bit count is 0.
      - Lane bench run swap (0-bit tones keep their coefficients and decode
        after a swap gives them bits): pass in the bench check of the whole
-       sign-off run of 47ddab4.
+       sign-off run of e46957a.
    * - 15
      - A reset that falls while its clock runs reaches synchronous-reset
        flops over paths of different delay, so a macro write can see its
@@ -184,7 +188,7 @@ rest on its typical-only views and are estimates.
      - Every reset and every copy of a reset is passed through two flops on
        assertion as well as release, so a domain enters reset on one edge.
      - Lane bench run resets, each reset alone in traffic: pass in the
-       bench check of the whole sign-off run of 47ddab4, whose crossings
+       bench check of the whole sign-off run of e46957a, whose crossings
        check also passes with every reset crossing declared. The design has
        no asynchronous reset, so timing has no such path.
    * - 16
@@ -195,7 +199,7 @@ rest on its typical-only views and are estimates.
        never restarted.
      - Lane bench run offsets writes 100, 101 and 100 and compares with
        the model: pass in the bench check of the whole sign-off run of
-       47ddab4. The input unit bench checks the boundary: pass in the clean
+       e46957a. The input unit bench checks the boundary: pass in the clean
        CI run of 485f26a.
    * - 17
      - A 46-bit coefficient written as two accesses can be used half
@@ -206,7 +210,7 @@ rest on its typical-only views and are estimates.
        write commits the whole word. A tone-state commit in a running lane
        replaces b only.
      - Lane bench run host (low half written alone, then committed): pass
-       in the bench check of the whole sign-off run of 47ddab4. Tone-lane
+       in the bench check of the whole sign-off run of e46957a. Tone-lane
        unit bench (tone-state commit keeps the decision): pass in the clean
        CI run of 485f26a.
    * - 18
@@ -218,4 +222,4 @@ rest on its typical-only views and are estimates.
        started when the slave leaves reset.
      - Lane bench run ahb, an address phase in the first cycle after
        hresetn rises, also on a shared bus: pass in the bench check of the
-       whole sign-off run of 47ddab4.
+       whole sign-off run of e46957a.
