@@ -26,5 +26,5 @@ eco,rx_lane,eco,2,10.3,0.0,1.5,0,0,,,167061,estimate (typical view +10%),"shift 
 signoff_final,rx_lane,signoff,2,7.7,0.0,3.6,0,0,27893,,166818,estimate (typical view +10%),"whole sign-off run of 47ddab4: SIGNOFF PASS, 28 checks passed; power 160.1 mW; drop 0.67% fed over all M9 pins; DRC 0 on 105 of 522 windows; rx_clk insertion 307.6 ps and skew 30.6 ps at SS by the trunk report"
 ir_bumps,rx_lane,signoff,2,,,,,,,,166818,estimate (memory power from the specification),"signoff --only power,ir on 47ddab4 with each rail fed at its own bumps: VDD 1.60%, VSS 2.36% at 160.1 mW"
 die_1p6,rx_lane,gds,2,9.9,0.0,6.5,0,0,,,165148,estimate (typical view +10%),"build of 32b54d1: die 281.232 x 175.770 um (1.6:1); hold cells 5859 after the ECO; rx_clk skew on sign-off's extraction 72.3 ps hold at SS (trunk report)"
-hold_and_tree,rx_lane,gds,2,9.9,0.0,6.5,0,0,,,162639,estimate (typical view +10%),"build of 7f4c0ee: memory groups on their own copy of the leaf driver, routing pads only missing ends; 2638 hold cells; skew 48.8/50.4 ps on the router's extraction"
+hold_and_tree,rx_lane,route,2,6.6,0.0,4.5,0,0,,,,estimate (typical view +10%),"build of 7f4c0ee: memory groups on their own copy of the leaf driver, routing pads only missing ends; 2638 hold cells; skew 48.8/50.4 ps on the router's extraction"
 signoff_closure,rx_lane,signoff,2,16.1,0.0,4.1,0,0,27673,65.02,162577,estimate (typical view +10%),"whole sign-off run of a clean build of e46957a with --record: SIGNOFF PASS, 28 passed; ECO on sign-off's extraction with region balance; clock_skew_ns 0.055; power 163.6 mW; drop VDD 1.65% VSS 2.14% at the bumps; 2682 hold cells"
