@@ -14,10 +14,12 @@ in which it was seen and its result.
 Most rows rest on the whole sign-off run of a clean build of commit e46957a
 (see the run record "Whole sign-off run of the closed lane"), which ended
 SIGNOFF PASS with 28 checks passed, and on the project's own checks that
-``make signoff`` ran on the same build. Its bench check ran the eleven runs of the lane bench on the
-RTL frozen at commit 46f7359. The unit benches were last recorded in the clean
-CI run of commit 485f26a, before the freeze. Figures that involve a memory
-rest on its typical-only views and are estimates.
+``make signoff`` ran on the same build. Its bench check ran the eleven runs
+of the lane bench on the RTL frozen at commit 46f7359. The unit benches ran
+in the continuous integration of commit 705db12 on a clean clone with an
+empty home folder, which passed (``.ci/run``, 2,849 s beside a sign-off run).
+Figures that involve a memory rest on its typical-only views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,7 @@ rest on its typical-only views and are estimates.
        assertion of the macro models on in every run: pass in the bench check
        of the whole sign-off run of e46957a. Tone-lane unit bench with host
        accesses and overrides at all 36 phases: pass in the clean CI run of
-       485f26a.
+       705db12.
    * - 4
      - A double buffer of tail terms is overwritten before the last update
        of its symbol.
@@ -76,7 +78,7 @@ rest on its typical-only views and are estimates.
      - Lane bench run workload compares every FEC word with the model at
        T = 2, with new terms in every symbol: pass in the bench check of the
        whole sign-off run of e46957a. Tone-lane unit bench at T = 2, 6 and 7:
-       pass in the clean CI run of 485f26a.
+       pass in the clean CI run of 705db12.
    * - 5
      - An offset change or a valid gap breaks a fixed 36-cycle schedule:
        buffer words overwritten, or a tone read again before its write-back.
@@ -86,7 +88,7 @@ rest on its typical-only views and are estimates.
      - Lane bench runs offsets (seeds 1 and 2) with the start-spacing and
        buffer assertions: pass in the bench check of the whole sign-off run
        of e46957a. Input unit bench (gaps of 1 to 40 cycles at all 288
-       phases, 600 offset writes): pass in the clean CI run of 485f26a. With
+       phases, 600 offset writes): pass in the clean CI run of 705db12. With
        alignment counted from reset, completions are at least 36 cycles
        apart, so no symbol is ever dropped.
    * - 6
@@ -169,7 +171,7 @@ rest on its typical-only views and are estimates.
      - low
      - Such a pair is written as one full word.
      - FFT unit bench with the one-write and complete-pair assertions:
-       pass in the clean CI run of 485f26a. In this transform no pair leaves
+       pass in the clean CI run of 705db12. In this transform no pair leaves
        in one cycle.
    * - 14
      - A tone with no bits keeps adapting on the decision 0, so its taps
@@ -200,7 +202,7 @@ rest on its typical-only views and are estimates.
      - Lane bench run offsets writes 100, 101 and 100 and compares with
        the model: pass in the bench check of the whole sign-off run of
        e46957a. The input unit bench checks the boundary: pass in the clean
-       CI run of 485f26a.
+       CI run of 705db12.
    * - 17
      - A 46-bit coefficient written as two accesses can be used half
        written by a running tone, and an override of tone state discards the
@@ -212,7 +214,7 @@ rest on its typical-only views and are estimates.
      - Lane bench run host (low half written alone, then committed): pass
        in the bench check of the whole sign-off run of e46957a. Tone-lane
        unit bench (tone-state commit keeps the decision): pass in the clean
-       CI run of 485f26a.
+       CI run of 705db12.
    * - 18
      - A transfer in the first cycle after hresetn rises meets a slave still
        held in reset by its synchronizer, gets OKAY and is lost.
