@@ -2,8 +2,9 @@
 # Proofs for mutants that no port shows
 #
 # Usage: tests/formal/run_mutant_proofs.sh
-# STAGE_PATCH replaces the mutant given to the FFT stage proof, and INPUT_PATCH alters the
-# input unit before its proof; tests/cases holds one of each that must fail.
+# STAGE_PATCH and FIRST_PATCH replace the mutants given to the FFT stage proof and to the
+# reset proof of the input unit, and INPUT_PATCH alters the input unit before its proof;
+# tests/cases holds a bad input for each that must fail.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,6 +12,7 @@ here="$root/tests/formal"
 build=${BUILD_DIR:-$root/build/formal}
 stage_patch=${STAGE_PATCH:-$here/mutant_part_total.patch}
 input_patch=${INPUT_PATCH:-}
+first_patch=${FIRST_PATCH:-$here/mutant_first_unreset.patch}
 steps=${PROOF_STEPS:-24}
 
 passed=0
@@ -135,6 +137,50 @@ if [ "$input_ok" -eq 0 ]; then
   record $? "input unit, fft_first only with fft_valid${input_patch:+, with $(basename "$input_patch")}"
 else
   record 1 "input unit, fft_first only with fft_valid"
+fi
+
+# Mutant 105 keeps fft_first out of the rx reset. With the reset held for two edges or more, as
+# the interface document's 40 ns give, the flag can differ only while the units that take it
+# are in reset, so the outputs as those units see them must be equal.
+first_files=(rx_pkg.sv rx_input_capture.sv rx_input.sv sram_2p_64x64.sv)
+
+first_ok=0
+copy_sources "$build/first_gold" "" "${first_files[@]}" || first_ok=1
+copy_sources "$build/first_mutant" "$first_patch" "${first_files[@]}" || first_ok=1
+
+if [ "$first_ok" -eq 0 ]; then
+  read_first() {
+    local dir=$1 name=$2
+    echo "read_verilog -sv -lib $here/macro_box.sv"
+    printf 'read_slang --top first_under_proof --ignore-assertions --single-unit'
+    for file in "${first_files[@]}"; do
+      printf ' %s' "$dir/rtl/$file"
+    done
+    printf ' %s\n' "$here/first_under_proof.sv"
+    printf 'proc\nmemory\nflatten\nopt_clean\n'
+    # share the buffer's read data between the copies
+    echo "expose -input w:u_input.symbuf_rdata"
+    echo "delete t:fakeregfile_64x64"
+    # compare every register but the flag itself, which strengthens the induction
+    echo "expose -dff w:* w:*fft_first* w:*sym_start* %u %d"
+    echo "rename first_under_proof $name"
+    echo "design -stash $name"
+  }
+  {
+    read_first "$build/first_gold" gold
+    read_first "$build/first_mutant" gate
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_outputs gold gate miter"
+    echo "hierarchy -top miter"
+    echo "opt_merge"
+    echo "opt_clean"
+    echo "sat -verify -tempinduct -prove trigger 0 -set-init-zero -maxsteps $steps -show-inputs miter"
+  } > "$build/first.ys"
+  run_yosys first "$build/first.ys"
+  record $? "input unit with $(basename "$first_patch"), reset held two edges"
+else
+  record 1 "input unit with $(basename "$first_patch"), reset held two edges"
 fi
 
 echo "$passed passed, $failed failed"
