@@ -248,6 +248,11 @@ bump-sources: $(BUILD)/final.def
 mutant-proofs:
 	bash tests/formal/run_mutant_proofs.sh
 
+# The same without the ten-minute slicer proof, for continuous integration
+.PHONY: mutant-proofs-quick
+mutant-proofs-quick:
+	SKIP_SLICER_PROOF=1 bash tests/formal/run_mutant_proofs.sh
+
 # Every stage to GDS, the whole sign-off run with the release bars, then the project's own checks;
 # the verdict is the sign-off run's last line, and each check below must pass too
 SIGNOFF_ARGS ?=
@@ -255,11 +260,11 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes mutant-proofs || status=1; \
 	exit $$status
 
 # What continuous integration runs on every landing
-ci: unit function mutant-proofs place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence
+ci: unit function mutant-proofs-quick place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft

@@ -5,6 +5,7 @@
 # STAGE_PATCH, FIRST_PATCH and TABLE_PATCH replace the mutants given to the FFT stage proof,
 # the reset proof of the input unit and the slicer proof, and INPUT_PATCH alters the input
 # unit before its proof; tests/cases holds a bad input for each that must fail.
+# SKIP_SLICER_PROOF=1 leaves the slicer proof out and says so.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -187,70 +188,78 @@ fi
 # Mutant 100 enables lane 0's table macro in every cycle. The extra reads change the slicer's
 # error and bits only in cycles without a valid tone, which the equalizer and the packer do not
 # read, so those outputs are compared with their valid and every other output in every cycle.
-table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_slicer_decide.sv rx_slicer.sv)
-
-table_ok=0
-copy_sources "$build/table_gold" "" "${table_files[@]}" || table_ok=1
-copy_sources "$build/table_mutant" "$table_patch" "${table_files[@]}" || table_ok=1
-
-if [ "$table_ok" -eq 0 ]; then
-  read_table() {
-    local dir=$1 name=$2
-    echo "read_verilog -sv -lib $here/word_box.sv"
-    printf 'read_slang --top table_under_proof --ignore-assertions --single-unit'
-    for file in "${table_files[@]}"; do
-      printf ' %s' "$dir/rtl/$file"
-    done
-    printf ' %s %s %s\n' "$here/proof_mult.sv" "$here/slicer_macros.sv" "$here/table_under_proof.sv"
-    echo "expose w:*.u_macro.pins"
-    printf 'proc\nmemory\nflatten\nopt_clean\n'
-    # Find the registers that the table's read data reach. Selections follow names, so
-    # aliases are added at each round until the cone stops growing.
-    echo "select -set cone t:proof_word_21 %co* %a"
-    for round in $(seq 1 40); do
-      echo "select -set cone @cone %co* %a"
-    done
-    # compare every other register but the mutated enable, which strengthens the proof
-    echo "expose -dff w:* @cone %d w:*table_ce_q %d"
-    echo "expose -evert t:proof_*"
-    echo "rename table_under_proof $name"
-    echo "write_json $build/table_$name.json"
-  }
-  read_table "$build/table_gold" gold > "$build/table_gold.ys"
-  read_table "$build/table_mutant" gate > "$build/table_gate.ys"
-  {
-    echo "read_json $build/gold_only.json"
-    echo "read_json $build/gate_only.json"
-    echo "read_verilog -sv $build/pair_top.sv"
-    echo "hierarchy -top pair_top"
-    printf 'flatten\nopt_clean\ntechmap\nopt -fast\ndffunmap\n'
-    # start from zeros; the x constants are placeholders of unused memory rows
-    echo "setundef -zero -init"
-    echo "aigmap"
-    echo "opt_clean"
-    echo "write_aiger -zinit $build/table.aig"
-  } > "$build/table_pair.ys"
-
-  # The sequential proof passes only on ABC's line for a proven equivalence.
-  echo "proving table, log in $build/table.log"
-  table_status=1
-  if yosys -q -l "$build/table_copies.log" -s "$build/table_gold.ys" > /dev/null 2>&1 \
-      && yosys -q -l "$build/table_copies.log" -s "$build/table_gate.ys" > /dev/null 2>&1 \
-      && python3 "$here/pair_top.py" --gold "$build/table_gold.json" --gate "$build/table_gate.json" \
-           --out "$build" \
-      && yosys -q -l "$build/table_pair.log" -s "$build/table_pair.ys" > /dev/null 2>&1; then
-    timeout 2000 yosys-abc -c "read_aiger $build/table.aig; strash; dprove -T 1800 -v" > "$build/table.log" 2>&1
-    if grep -q 'Networks are equivalent' "$build/table.log"; then
-      table_status=0
-    fi
-    grep -E 'Networks are|asserted in frame|Property proved' "$build/table.log" | head -n 3
-  else
-    echo "the proof could not be built, see $build/table_copies.log and $build/table_pair.log"
-  fi
-  record $table_status "slicer of lane 0 with $(basename "$table_patch")"
+skipped=0
+if [ "${SKIP_SLICER_PROOF:-0}" = 1 ]; then
+  # The slicer proof takes about ten minutes, so continuous integration leaves it to make mutant-proofs
+  echo "SKIP slicer of lane 0: left out on request (SKIP_SLICER_PROOF=1); make mutant-proofs and make signoff run it"
+  skipped=1
 else
-  record 1 "slicer of lane 0 with $(basename "$table_patch")"
+  table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_slicer_decide.sv rx_slicer.sv)
+
+  table_ok=0
+  copy_sources "$build/table_gold" "" "${table_files[@]}" || table_ok=1
+  copy_sources "$build/table_mutant" "$table_patch" "${table_files[@]}" || table_ok=1
+
+  if [ "$table_ok" -eq 0 ]; then
+    read_table() {
+      local dir=$1 name=$2
+      echo "read_verilog -sv -lib $here/word_box.sv"
+      printf 'read_slang --top table_under_proof --ignore-assertions --single-unit'
+      for file in "${table_files[@]}"; do
+        printf ' %s' "$dir/rtl/$file"
+      done
+      printf ' %s %s %s\n' "$here/proof_mult.sv" "$here/slicer_macros.sv" "$here/table_under_proof.sv"
+      echo "expose w:*.u_macro.pins"
+      printf 'proc\nmemory\nflatten\nopt_clean\n'
+      # Find the registers that the table's read data reach. Selections follow names, so
+      # aliases are added at each round until the cone stops growing.
+      echo "select -set cone t:proof_word_21 %co* %a"
+      for round in $(seq 1 40); do
+        echo "select -set cone @cone %co* %a"
+      done
+      # compare every other register but the mutated enable, which strengthens the proof
+      echo "expose -dff w:* @cone %d w:*table_ce_q %d"
+      echo "expose -evert t:proof_*"
+      echo "rename table_under_proof $name"
+      echo "write_json $build/table_$name.json"
+    }
+    read_table "$build/table_gold" gold > "$build/table_gold.ys"
+    read_table "$build/table_mutant" gate > "$build/table_gate.ys"
+    {
+      echo "read_json $build/gold_only.json"
+      echo "read_json $build/gate_only.json"
+      echo "read_verilog -sv $build/pair_top.sv"
+      echo "hierarchy -top pair_top"
+      printf 'flatten\nopt_clean\ntechmap\nopt -fast\ndffunmap\n'
+      # start from zeros; the x constants are placeholders of unused memory rows
+      echo "setundef -zero -init"
+      echo "aigmap"
+      echo "opt_clean"
+      echo "write_aiger -zinit $build/table.aig"
+    } > "$build/table_pair.ys"
+
+    # The sequential proof passes only on ABC's line for a proven equivalence.
+    echo "proving table, log in $build/table.log"
+    table_status=1
+    if yosys -q -l "$build/table_copies.log" -s "$build/table_gold.ys" > /dev/null 2>&1 \
+        && yosys -q -l "$build/table_copies.log" -s "$build/table_gate.ys" > /dev/null 2>&1 \
+        && python3 "$here/pair_top.py" --gold "$build/table_gold.json" --gate "$build/table_gate.json" \
+             --out "$build" \
+        && yosys -q -l "$build/table_pair.log" -s "$build/table_pair.ys" > /dev/null 2>&1; then
+      timeout 2000 yosys-abc -c "read_aiger $build/table.aig; strash; dprove -T 1800 -v" > "$build/table.log" 2>&1
+      if grep -q 'Networks are equivalent' "$build/table.log"; then
+        table_status=0
+      fi
+      grep -E 'Networks are|asserted in frame|Property proved' "$build/table.log" | head -n 3
+    else
+      echo "the proof could not be built, see $build/table_copies.log and $build/table_pair.log"
+    fi
+    record $table_status "slicer of lane 0 with $(basename "$table_patch")"
+  else
+    record 1 "slicer of lane 0 with $(basename "$table_patch")"
+  fi
+
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $skipped left out"
 [ "$failed" -eq 0 ]
