@@ -245,10 +245,13 @@ Mutants that change no port
 
 The sign-off's mutant check of commit 46f7359 leaves four survivors that its
 proof does not settle in time (28 of 30 and 18 of 20 caught). None of them
-changes a port under any legal input, so the bench has no test for them. Two
-are proved equal to the original unit by ``make mutant-proofs`` (a bounded
-induction on the unit alone, which fails on the mutant's patch kept in
-``tests/cases/``); the other two rest on the argument given.
+changes a port under any legal input, so the bench has no test for them.
+Each is proved equal to the original unit by ``make mutant-proofs``, which
+fails on the bad input of each proof kept in ``tests/cases/`` and fails on a
+proof that does not finish. Mutants 5, 25 and 105 are proved by induction on
+their unit, mutant 100 by a sequential equivalence proof of the slicer (about
+ten minutes, so continuous integration leaves it out and says so). The
+proofs cover their unit, not the lane, and sign-off does not read them.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +271,8 @@ induction on the unit alone, which fails on the mutant's patch kept in
      - The extra reads only refresh the macro output. The slicer and the
        host read path take the table word exactly one cycle after their own
        read, so nothing uses the extra data.
-     - argument only
+     - unit proof of ``rx_slicer``, with the outputs compared where the lane
+       reads them (the error and bit outputs on a valid tone)
    * - 105: ``fft_first`` not cleared by the rx reset
      - The capture flag that it copies is cleared at the first edge of the
        reset, so it can differ only in the first cycle of a reset. Every
@@ -276,4 +280,5 @@ induction on the unit alone, which fails on the mutant's patch kept in
        reset of the specification's minimum length. A reset seen at a single
        edge, which the interface document does not allow, would let one extra
        symbol start.
-     - argument only
+     - unit proof of ``rx_input`` with the reset held for two edges or
+       more
