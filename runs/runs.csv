@@ -29,3 +29,4 @@ die_1p6,rx_lane,gds,2,9.9,0.0,6.5,0,0,,,165148,estimate (typical view +10%),"bui
 hold_and_tree,rx_lane,route,2,6.6,0.0,4.5,0,0,,,,estimate (typical view +10%),"build of 7f4c0ee: memory groups on their own copy of the leaf driver, routing pads only missing ends; 2638 hold cells; skew 48.8/50.4 ps on the router's extraction"
 signoff_closure,rx_lane,signoff,2,16.1,0.0,4.1,0,0,27673,65.02,162577,estimate (typical view +10%),"whole sign-off run of a clean build of e46957a with --record: SIGNOFF PASS, 28 passed; ECO on sign-off's extraction with region balance; clock_skew_ns 0.055; power 163.6 mW; drop VDD 1.65% VSS 2.14% at the bumps; 2682 hold cells"
 ci_705db12,rx_lane,ci,2,,,,0,0,,,,,".ci/run on a clean clone of 705db12 with an empty HOME: passed in 2849 s, with a whole sign-off run on the machine at the same time; unit benches incl. FIFO resets (4 seeds x 216 cases, 0 errors), check-fails 19 of 19, equivalence PASS"
+signoff_release,rx_lane,signoff,2,16.1,0.0,4.1,0,0,27673,65.02,162577,estimate (typical view +10%),"signoff run --release on the clean build of e46957a: SIGNOFF PASS, 29 passed, record 18 of 18 within 2% of runs/signoff.csv"

@@ -172,8 +172,12 @@ Release
 -------
 
 The run with the release bars on the same build,
-``signoff run signoff/rx_lane.toml -j 4 --release``, is recorded in the
-release note.
+``signoff run signoff/rx_lane.toml -j 4 --release``, compared the 18 main
+figures with the record written above and allows no open item. It ended
+after 6,239 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------
