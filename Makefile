@@ -146,6 +146,16 @@ hold-classes: $(BUILD)/eco.odb
 	  grep '^hold_classes' $(BUILD)/hold_classes_$$stage.log; \
 	done
 
+# Cells by class and unit in the synthesized and the routed netlists
+.PHONY: area-classes area-classes-fails
+area-classes: $(BUILD)/synth.v $(BUILD)/final.v
+	python3 scripts/area_classes.py --netlist "synthesized=$(BUILD)/synth.v" --netlist "routed=$(BUILD)/final.v" \
+	  --out $(BUILD)/area_classes.txt
+
+# The class count on its bad inputs
+area-classes-fails:
+	bash tests/area_classes_fails.sh
+
 # Picture of the placed layout
 picture: runs/placed.png
 
@@ -260,11 +270,11 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes mutant-proofs || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs || status=1; \
 	exit $$status
 
 # What continuous integration runs on every landing
-ci: unit function mutant-proofs-quick place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence
+ci: unit function mutant-proofs-quick area-classes-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft

@@ -1,0 +1,6 @@
+// A netlist without cells
+module rx_lane(a, y);
+  input a;
+  output y;
+  assign y = a;
+endmodule
