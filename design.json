@@ -31,6 +31,7 @@
     "rtl/rx_regs.sv",
     "rtl/rx_slicer.sv",
     "rtl/rx_slicer_decide.sv",
+    "rtl/rx_square.sv",
     "rtl/rx_sync.sv",
     "rtl/sram_1p_64x21.sv",
     "rtl/sram_2p_32x46.sv",

@@ -38,12 +38,40 @@ module rx_fft_stage
       .out_difference (out_difference),
       .out_part_sum   ()
     );
+  end else if (STAGE == 5 && ODD) begin : g_fixed
+    logic [31:0] difference;
+    logic [15:0] negated_real;
+
+    rx_fft_butterfly u_butterfly (
+      .clk            (clk),
+      .in_a           (in_a),
+      .in_b           (in_b),
+      .out_sum        (out_sum),
+      .out_difference (difference),
+      .out_part_sum   ()
+    );
+
+    // The last stage of the odd pair has W[32] = -j on every cycle, so its product is a swap and a
+    // negation. The product's rounding adds nothing here, and only -32768 clips.
+    assign negated_real = (difference[15:0] == 16'h8000) ? 16'h7FFF : 16'(-$signed(difference[15:0]));
+
+    // delay by the five stages of the product
+    rx_fft_delay #(
+      .WIDTH (32),
+      .DEPTH (5)
+    ) u_align (
+      .clk      (clk),
+      .rst      (rst),
+      .in_data  ({negated_real, difference[31:16]}),
+      .out_data (out_difference)
+    );
   end else begin : g_product
     logic [31:0] difference;
     logic [16:0] part_sum;
     logic [4:0]  index;
     logic [5:0]  exponent;
     logic [47:0] factor;
+    logic [4:0]  source;
 
     rx_fft_butterfly u_butterfly (
       .clk            (clk),
@@ -63,11 +91,28 @@ module rx_fft_stage
       .index (index)
     );
 
-    assign exponent = 6'({index[3:0], index[4], ODD} << STAGE);
+    assign source = {index[3:0], index[4]};
 
-    // look the factor up beside the butterfly
-    always_ff @(posedge clk) begin
-      factor <= transform_twiddle(exponent);
+    // Stages 3 and 4 use four factors or fewer, so they hold only the exponent bits that change and
+    // look the factor up behind them; the product then sees each factor bit as a constant or a
+    // function of at most two bits. Stages 1 and 2 hold the factor itself, since a larger table on
+    // the product's path became the lane's latest path.
+    if (STAGE >= 3) begin : g_select
+      localparam int SELECT_WIDTH = 5 - STAGE;
+      logic [SELECT_WIDTH-1:0] select;
+
+      always_ff @(posedge clk) begin
+        select <= source[SELECT_WIDTH-1:0];
+      end
+
+      assign exponent = 6'({select, ODD} << STAGE);
+      assign factor = transform_twiddle(exponent);
+    end else begin : g_table
+      assign exponent = 6'({source, ODD} << STAGE);
+
+      always_ff @(posedge clk) begin
+        factor <= transform_twiddle(exponent);
+      end
     end
 
     rx_fft_cmul u_product (

@@ -17,6 +17,8 @@ module rx_mult #(
   logic signed [P_WIDTH-1:0] a_ext;
   logic signed [P_WIDTH-1:0] low_ext;
   logic signed [P_WIDTH-1:0] high_ext;
+  logic signed [A_WIDTH+LOW_WIDTH:0] part_low_inverted;
+  logic signed [A_WIDTH+HIGH_WIDTH-1:0] part_high_inverted;
   logic signed [A_WIDTH+LOW_WIDTH:0] part_low;
   logic signed [A_WIDTH+HIGH_WIDTH-1:0] part_high;
   logic signed [P_WIDTH-1:0] sum;
@@ -26,11 +28,15 @@ module rx_mult #(
   assign low_ext = P_WIDTH'($signed({1'b0, b[LOW_WIDTH-1:0]}));
   assign high_ext = P_WIDTH'($signed(b[B_WIDTH-1:LOW_WIDTH]));
 
-  // form the two partial products
+  // Form the two partial products and hold them inverted. The adder cells of the kit give their
+  // sum inverted and the flops an inverted output, so neither side then needs an inverter.
   always_ff @(posedge clk) begin
-    part_low <= (A_WIDTH+LOW_WIDTH+1)'(a_ext * low_ext);
-    part_high <= (A_WIDTH+HIGH_WIDTH)'(a_ext * high_ext);
+    part_low_inverted <= ~(A_WIDTH+LOW_WIDTH+1)'(a_ext * low_ext);
+    part_high_inverted <= ~(A_WIDTH+HIGH_WIDTH)'(a_ext * high_ext);
   end
+
+  assign part_low = ~part_low_inverted;
+  assign part_high = ~part_high_inverted;
 
   // add them
   assign sum = P_WIDTH'(part_low) + (P_WIDTH'(part_high) <<< LOW_WIDTH);

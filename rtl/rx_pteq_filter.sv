@@ -26,8 +26,10 @@ module rx_pteq_filter #(
   logic signed [SUM_WIDTH-1:0] term_imag [TAPS];
   logic signed [SUM_WIDTH-1:0] group_real [2];
   logic signed [SUM_WIDTH-1:0] group_imag [2];
-  logic signed [SUM_WIDTH-1:0] group_real_q [2];
-  logic signed [SUM_WIDTH-1:0] group_imag_q [2];
+  logic signed [SUM_WIDTH-1:0] first_real_q;
+  logic signed [SUM_WIDTH-1:0] first_imag_q;
+  logic signed [SUM_WIDTH-1:0] second_real_q;
+  logic signed [SUM_WIDTH-1:0] second_imag_q;
   logic signed [ACC_WIDTH-1:0] half_real_q [2];
   logic signed [ACC_WIDTH-1:0] half_imag_q [2];
   logic signed [ACC_WIDTH-15:0] acc_real;
@@ -115,17 +117,28 @@ module rx_pteq_filter #(
     end
   end
 
+  // With two taps the first group is the rounding constant alone, so it needs no flops
+  if (GROUP > 1) begin : g_first_flops
+    always_ff @(posedge clk) begin
+      first_real_q <= group_real[0];
+      first_imag_q <= group_imag[0];
+    end
+  end else begin : g_first_constant
+    assign first_real_q = group_real[0];
+    assign first_imag_q = group_imag[0];
+  end
+
   always_ff @(posedge clk) begin
-    group_real_q <= group_real;
-    group_imag_q <= group_imag;
+    second_real_q <= group_real[1];
+    second_imag_q <= group_imag[1];
   end
 
   // join each group with one tap 0 product
   always_ff @(posedge clk) begin
-    half_real_q[0] <= ACC_WIDTH'(prod_rr) + (ACC_WIDTH'(group_real_q[0]) <<< 6);
-    half_real_q[1] <= (ACC_WIDTH'(group_real_q[1]) <<< 6) - ACC_WIDTH'(prod_ii);
-    half_imag_q[0] <= ACC_WIDTH'(prod_ri) + (ACC_WIDTH'(group_imag_q[0]) <<< 6);
-    half_imag_q[1] <= (ACC_WIDTH'(group_imag_q[1]) <<< 6) + ACC_WIDTH'(prod_ir);
+    half_real_q[0] <= ACC_WIDTH'(prod_rr) + (ACC_WIDTH'(first_real_q) <<< 6);
+    half_real_q[1] <= (ACC_WIDTH'(second_real_q) <<< 6) - ACC_WIDTH'(prod_ii);
+    half_imag_q[0] <= ACC_WIDTH'(prod_ri) + (ACC_WIDTH'(first_imag_q) <<< 6);
+    half_imag_q[1] <= (ACC_WIDTH'(second_imag_q) <<< 6) + ACC_WIDTH'(prod_ir);
   end
 
   // final sum, shift and saturation

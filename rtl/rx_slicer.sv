@@ -353,17 +353,15 @@ module rx_slicer
   end
 
   // square the errors
-  rx_mult #(.A_WIDTH(17), .B_WIDTH(17), .STAGES(3)) u_mult_square_real (
+  rx_square #(.WIDTH(17)) u_square_real (
     .clk (clk),
     .a   (error_real),
-    .b   (error_real),
     .p   (square_real)
   );
 
-  rx_mult #(.A_WIDTH(17), .B_WIDTH(17), .STAGES(3)) u_mult_square_imag (
+  rx_square #(.WIDTH(17)) u_square_imag (
     .clk (clk),
     .a   (error_imag),
-    .b   (error_imag),
     .p   (square_imag)
   );
 

@@ -194,7 +194,7 @@ if [ "${SKIP_SLICER_PROOF:-0}" = 1 ]; then
   echo "SKIP slicer of lane 0: left out on request (SKIP_SLICER_PROOF=1); make mutant-proofs and make signoff run it"
   skipped=1
 else
-  table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_slicer_decide.sv rx_slicer.sv)
+  table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_square.sv rx_slicer_decide.sv rx_slicer.sv)
 
   table_ok=0
   copy_sources "$build/table_gold" "" "${table_files[@]}" || table_ok=1

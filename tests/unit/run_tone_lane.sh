@@ -13,6 +13,7 @@ failed=0
 sources=(
   "$rtl/rx_pkg.sv"
   "$rtl/rx_mult.sv"
+  "$rtl/rx_square.sv"
   "$rtl/sram_2p_32x46.sv"
   "$rtl/sram_1p_64x21.sv"
   "$root/tb/macros/fakeregfile_32x46.sv"
