@@ -25,6 +25,10 @@ foreach memory {fakeregfile_64x64 fakeregfile_32x46 fakeram7_64x21} {
 # Bar cells without a scan twin, latches, scan cells, inferred clock gates and the weakest drives
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Free the half adder and the inverting majority, which have no stronger drive. Adder trees then
+# alternate the polarity of their carries instead of restoring it with an inverter at each stage.
+unset_dont_use {HAxp5_ASAP7_75t_L MAJIxp5_ASAP7_75t_L}
+
 # Read the sources
 set files {}
 set list [open $::env(RTL_LIST)]
