@@ -225,3 +225,45 @@ estimates.
      - Lane bench run ahb, an address phase in the first cycle after
        hresetn rises, also on a shared bus: pass in the bench check of the
        whole sign-off run of e46957a.
+
+Review of the shortened tone loop
+---------------------------------
+
+Release 1.1 changes the architecture of the adaptation loop. The equalizer
+sends each tone's index and page to the slicer five cycles ahead of z, so
+the slicer reads the tone state and the table early, takes z without a
+delay line, and returns the error five cycles sooner. The changed
+specification was given, with the requirements and the specification before
+the change, to a reviewer who had no part in it. The reviewer worked the
+rereading of a tone, the host rules, freeze, the step sizes, the table and
+bit swap, offset changes, resets with a look-ahead in flight, the clock gate
+spans and the one-cycle path from z into the slicer, and found the two rows
+below. The other cases were worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The same port stimulus gives other values when a write to ``STEP``
+       lands within five cycles of a tone's error, when an rx reset cuts a
+       symbol after its first write-backs, or when a host read of a
+       coefficient is set up in the symbol gap, because the loop now ends
+       five cycles earlier.
+     - low
+     - None in the design. The interface rules hold with the new windows,
+       and the function is the same for writes in quiet windows and resets
+       that cut no symbol.
+     - Lane bench runs host, resets and reset_sweep on the changed RTL
+   * - 20
+     - The specification's counts and lifetimes described the RTL before
+       the change.
+     - low
+     - The loop tables, the in-flight windows and the counts were restated
+       from the changed RTL and its synthesis.
+     - Synthesis of the changed RTL and the lane bench

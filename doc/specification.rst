@@ -371,20 +371,29 @@ Adaptation loop
    :header-rows: 1
 
    * - Step
-     - Cycle after the read of a tone's words
-   * - coefficient, tone state, table and error power read
+     - Cycle after the read of a tone's coefficient words
+   * - coefficient words read
      - 0
+   * - tone index and page sent ahead to the slicer
+     - 1
+   * - tone state and table word read
+     - 3
    * - z formed (multipliers in three stages, sum in two)
      - 6
-   * - u and y formed (gain multiplier in three stages)
+   * - u formed
+     - 7
+   * - y, decision and error (gain multiplier in three stages)
      - 11
-   * - decision and error
-     - 13
-   * - updates computed, write-back
-     - at most 34
+   * - coefficients and tone state written back
+     - 14
+   * - error power read
+     - 14
+   * - error power written back
+     - 17
 
-The cycle figures above are the plan's. The RTL's own figures are given in
-each unit's section once it is built, and the bench asserts the read-to-write
+The slicer sets up its reads from the tone's index sent ahead of z, so that
+the tone state and the feedback products are ready when z arrives. Each
+unit's section gives its own steps, and the bench asserts the read-to-write
 distance of every tone.
 
 Input and overlap-add
@@ -523,6 +532,10 @@ words and the signs of the tone's inputs in flops until its error returns.
 The read is set up in the cycle in which the tone enters with ``tone_valid``.
 Cycle 0 begins at the edge at which the coefficient macros are read, and
 each step is listed in the cycle in which its result is first held in flops.
+In cycle 1 the tone's index and page go on to the slicer with
+``ahead_valid``, five cycles before the tone's ``z_valid``. They are taken
+from the line that carries the tone's index to z. The page is needed only
+there, so its line ends at that stage.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +548,8 @@ each step is listed in the cycle in which its result is first held in flops.
      - 0
    * - words captured
      - 1
+   * - ``ahead_valid``, ``ahead_index`` and ``ahead_page`` to the slicer
+     - 1
    * - tail products (two stages)
      - 3
    * - tap 0 products (three stages), tail products added in two groups with
@@ -545,23 +560,23 @@ each step is listed in the cycle in which its result is first held in flops.
    * - final sum, shift and saturation, ``z_valid``
      - 6
    * - error from the slicer, ``e_valid``
-     - 16
+     - 11
    * - steps formed and shifted by mu_w
-     - 17
+     - 12
    * - coefficients updated and saturated, write registered
-     - 18
+     - 13
    * - write-back
-     - 19
+     - 14
 
-The read-to-write distance is therefore 19 cycles. The words are written back
+The read-to-write distance is therefore 14 cycles. The words are written back
 only when ``e_update`` is set or a host commit replaces them, since otherwise
-the macro already holds them. mu_w is taken in cycle 15, the cycle before
+the macro already holds them. mu_w is taken in cycle 10, the cycle before
 ``e_valid``.
 
 A host read is set up in a cycle in which no tone enters and the lane sets up
 no write-back of the same word. The macro is read two cycles later, and
 ``host_rdata`` comes with ``host_ack`` four cycles after the set-up. For a
-commit, a tone is in flight from the cycle in which it enters to cycle 16,
+commit, a tone is in flight from the cycle in which it enters to cycle 11,
 the cycle before its write-back is set up. A commit in that window replaces
 the write-back of that tap. Any other commit is set up in the first cycle in
 which the lane sets up no write-back and no tone of that index enters. In
@@ -570,23 +585,27 @@ both cases ``host_ack`` rises at the edge that writes the word.
 DFE, gain, slicer and error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slicer reads the tone state and the table word when z arrives. It reads
-the error power only once the error is formed, so that the 46-bit word is
-held for three cycles. Here cycle 0 begins at the edge at which the tone
-state and the table are read.
+The slicer reads the tone state and the table word when the tone's index
+arrives with ``ahead_valid``, five cycles ahead of its z. The feedback
+products are then ready when z arrives, and u is formed from z in that
+cycle. The slicer reads the error power only once the error is formed, so
+that the 46-bit word is held for three cycles. Here cycle 0 begins at the
+edge at which the tone state and the table are read.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycle
-   * - ``z_valid``, reads set up
+   * - ``ahead_valid``, reads set up from ``ahead_index`` and ``ahead_page``
      - -2
    * - tone state and table word read
      - 0
    * - words captured
      - 1
    * - feedback products (two stages)
+     - 3
+   * - ``z_valid``, z at the input
      - 3
    * - u
      - 4
@@ -608,20 +627,22 @@ state and the table are read.
    * - error power write-back
      - 14
 
-``SLICE_LATENCY`` is 10 cycles, from ``z_valid`` to ``e_valid``, and the
-whole loop from the coefficient read to its write-back takes 19 cycles. The
+``SLICE_LATENCY`` is 5 cycles, from ``z_valid`` to ``e_valid``. The
 read-to-write distance is 11 cycles for the tone state and 3 cycles for the
-error power. The table is only read by the lane. ``freeze`` is taken in the
-cycle of ``z_valid`` and mu_b in cycle 7, the cycle before ``e_valid``.
+error power. The table is only read by the lane. ``freeze`` is taken with
+``z_freeze`` in the cycle of ``z_valid`` (cycle 3), and mu_b in cycle 7, the
+cycle before ``e_valid``.
 
 Host reads and commits of the tone state and the error power follow the
-equalizer's rules, each on its own macro. A tone state is in flight from the
-cycle of its ``z_valid`` to cycle 8, and an error power word from cycle 9 to
-cycle 11. ``lane_enable`` is taken in the first cycle of the request. A tone
-state commit with the lane enabled must keep the decision, so if the tone is
-not in flight the slicer first reads the word in a free read cycle and then
-writes the host's b with that decision. A table access waits for a cycle in
-which no z arrives.
+equalizer's rules, each on its own macro. A tone enters the tone state macro
+in the cycle of its ``ahead_valid`` and the error power macro in cycle 9,
+the cycles in which their reads are set up. A tone state is in flight from
+the cycle of its ``ahead_valid`` to cycle 8, and an error power word from
+cycle 9 to cycle 11. ``lane_enable`` is taken in the first cycle of the
+request. A tone state commit with the lane enabled must keep the decision,
+so if the tone is not in flight the slicer first reads the word in a free
+read cycle and then writes the host's b with that decision. A table access
+waits for a cycle in which no ``ahead_valid`` arrives.
 
 Packer and FIFO write side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,9 +913,9 @@ symbol that completes just before a disable still gets its clocks.
        access
 
 The counts are loaded at each symbol start (input and FFT also while the
-lane is enabled) and count down to zero. The spans leave about 20 cycles over
-the last activity of the current units after a symbol start, measured in a
-lane simulation. They must be revisited when a unit's latency changes.
+lane is enabled) and count down to zero. The spans leave 18 cycles or more
+over the last activity of the current units after a symbol start, measured
+in a lane simulation. They must be revisited when a unit's latency changes.
 
 .. list-table::
    :header-rows: 1
@@ -911,10 +932,10 @@ lane simulation. They must be revisited when a unit's latency changes.
      - last ``tone_valid``, 140
    * - equalizer
      - 180
-     - last coefficient write, 160
+     - last coefficient write, 155
    * - slicer and statistics
      - 190
-     - last error power write 163, FIFO write and pointer 164
+     - last error power write 158, FIFO write and pointer 159
 
 The ungated rx_clk flops (ADC capture and word count, bridge rx half, enable
 registers, counters and synchronizers) are 233 of the 19,585 rx_clk flops of

@@ -183,10 +183,12 @@ module rx_lane
 
   // tone lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic ahead_valid;
+    logic [4:0] ahead_index;
+    logic ahead_page;
     logic z_valid;
     logic [4:0] z_index;
     logic [31:0] z;
-    logic z_page;
     logic z_freeze;
     logic e_valid;
     logic [4:0] e_index;
@@ -207,10 +209,12 @@ module rx_lane
       .tone_freeze (tone_freeze),
       .tail_queue  (tail_queue),
       .mu_w        (mu_w),
+      .ahead_valid (ahead_valid),
+      .ahead_index (ahead_index),
+      .ahead_page  (ahead_page),
       .z_valid     (z_valid),
       .z_index     (z_index),
       .z           (z),
-      .z_page      (z_page),
       .z_freeze    (z_freeze),
       .e_valid     (e_valid),
       .e_index     (e_index),
@@ -230,10 +234,12 @@ module rx_lane
     ) u_slicer (
       .clk         (region_clk[REGION_SLICER]),
       .rst         (rx_rst),
+      .ahead_valid (ahead_valid),
+      .ahead_index (ahead_index),
+      .ahead_page  (ahead_page),
       .z_valid     (z_valid),
       .z_index     (z_index),
       .z           (z),
-      .z_page      (z_page),
       .z_freeze    (z_freeze),
       .freeze      (freeze),
       .mu_b        (mu_b),

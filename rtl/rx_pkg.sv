@@ -6,7 +6,10 @@ package rx_pkg;
   localparam int TONES_PER_LANE = 32;
 
   // cycles from a tone's z at the slicer input to its error at the slicer output
-  localparam int SLICE_LATENCY = 10;
+  localparam int SLICE_LATENCY = 5;
+
+  // cycles by which a tone's index and page reach the slicer ahead of its z
+  localparam int LOOK_AHEAD = 5;
 
   // widths
   localparam int SAMPLE_WIDTH = 8;

@@ -15,10 +15,12 @@ module rx_pteq
   input  logic                        tone_freeze,
   input  logic [4*(TAPS-1)*9-1:0]     tail_queue,
   input  logic [3:0]                  mu_w,
+  output logic                        ahead_valid,
+  output logic [4:0]                  ahead_index,
+  output logic                        ahead_page,
   output logic                        z_valid,
   output logic [4:0]                  z_index,
   output logic [31:0]                 z,
-  output logic                        z_page,
   output logic                        z_freeze,
   input  logic                        e_valid,
   input  logic [4:0]                  e_index,
@@ -36,19 +38,20 @@ module rx_pteq
   localparam int TAIL = TAPS - 1;
   localparam int LOOP = 6 + SLICE_LATENCY;
   localparam int META = 7;
+  localparam int AHEAD = META - LOOK_AHEAD;
   localparam int LIMIT = 34;
   localparam int HOST_WAIT_LIMIT = 128;
 
   typedef struct packed {
     logic       valid;
     logic [4:0] index;
-    logic       page;
     logic       freeze;
   } meta_t;
 
   // input stage
   logic [TAIL*9-1:0] tail_entry;
   meta_t meta_q [META];
+  logic page_q [AHEAD+1];
   logic [31:0] x_q [3];
   logic [TAIL*9-1:0] tail_q [3];
 
@@ -117,6 +120,7 @@ module rx_pteq
   // Store the even stages of every delay line inverted. The kit's flops have only an inverted
   // output, so a stage that holds the complement of the one before needs no inverter.
   localparam bit META_LAST_INVERTED = (META - 1) % 2 == 0;
+  localparam bit AHEAD_INVERTED = AHEAD % 2 == 0;
   localparam bit LOOP_LAST_INVERTED = (LOOP - 1) % 2 == 0;
 
   meta_t meta_late;
@@ -141,17 +145,27 @@ module rx_pteq
 
   always_ff @(posedge clk) begin
     meta_q[0].index <= ~tone_index;
-    meta_q[0].page <= ~tone_page;
     meta_q[0].freeze <= ~tone_freeze;
     for (int k = 1; k < META; k++) begin
       meta_q[k].index <= ~meta_q[k-1].index;
-      meta_q[k].page <= ~meta_q[k-1].page;
       meta_q[k].freeze <= ~meta_q[k-1].freeze;
     end
     z_index <= meta_late.index;
-    z_page <= meta_late.page;
     z_freeze <= meta_late.freeze;
   end
+
+  // The slicer takes the page only from the look-ahead, so its line ends there.
+  always_ff @(posedge clk) begin
+    page_q[0] <= ~tone_page;
+    for (int k = 1; k <= AHEAD; k++) begin
+      page_q[k] <= ~page_q[k-1];
+    end
+  end
+
+  // send index and page ahead to the slicer
+  assign ahead_valid = AHEAD_INVERTED ? ~meta_q[AHEAD].valid : meta_q[AHEAD].valid;
+  assign ahead_index = AHEAD_INVERTED ? ~meta_q[AHEAD].index : meta_q[AHEAD].index;
+  assign ahead_page = AHEAD_INVERTED ? ~page_q[AHEAD] : page_q[AHEAD];
 
   // delay the inputs to meet the coefficients
   always_ff @(posedge clk) begin

@@ -6,10 +6,12 @@ module rx_slicer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ahead_valid,
+  input  logic [4:0]  ahead_index,
+  input  logic        ahead_page,
   input  logic        z_valid,
   input  logic [4:0]  z_index,
   input  logic [31:0] z,
-  input  logic        z_page,
   input  logic        z_freeze,
   input  logic        freeze,
   input  logic [3:0]  mu_b,
@@ -31,8 +33,8 @@ module rx_slicer
 );
 
   localparam int STAGES = SLICE_LATENCY;
-  localparam int B_DELAY = SLICE_LATENCY - 2;
-  localparam int Q_DELAY = SLICE_LATENCY - 3;
+  localparam int B_DELAY = LOOK_AHEAD + SLICE_LATENCY - 2;
+  localparam int Q_DELAY = LOOK_AHEAD + SLICE_LATENCY - 3;
   localparam int LIMIT = 34;
   localparam int HOST_WAIT_LIMIT = 128;
 
@@ -40,7 +42,6 @@ module rx_slicer
   logic valid_q [STAGES];
   logic [4:0] index_q [STAGES];
   logic frozen_q [STAGES];
-  logic [31:0] z_q [3];
 
   // memory ports
   logic state_ren_q;
@@ -166,9 +167,6 @@ module rx_slicer
       index_q[k] <= ~index_q[k-1];
       frozen_q[k] <= ~frozen_q[k-1];
     end
-    z_q[0] <= ~z;
-    z_q[1] <= ~z_q[0];
-    z_q[2] <= ~z_q[1];
   end
 
   assign valid_late = STAGES_LAST_INVERTED ? ~valid_q[STAGES-1] : valid_q[STAGES-1];
@@ -181,13 +179,13 @@ module rx_slicer
       state_ren_q <= 1'b0;
       state_wen_q <= 1'b0;
     end else begin
-      state_ren_q <= z_valid | (host_read_go & sel_state);
+      state_ren_q <= ahead_valid | (host_read_go & sel_state);
       state_wen_q <= u1_valid | (direct_write & sel_state);
     end
   end
 
   always_ff @(posedge clk) begin
-    state_raddr_q <= z_valid ? z_index : op_addr[4:0];
+    state_raddr_q <= ahead_valid ? ahead_index : op_addr[4:0];
     state_waddr_q <= u1_valid ? u1_index : op_addr[4:0];
     if (override_hit & sel_state) begin
       state_wdata_q <= override_word;
@@ -215,13 +213,13 @@ module rx_slicer
       table_ce_q <= 1'b0;
       table_we_q <= 1'b0;
     end else begin
-      table_ce_q <= z_valid | ((host_read_go | direct_write) & sel_table);
-      table_we_q <= ~z_valid & direct_write & sel_table;
+      table_ce_q <= ahead_valid | ((host_read_go | direct_write) & sel_table);
+      table_we_q <= ~ahead_valid & direct_write & sel_table;
     end
   end
 
   always_ff @(posedge clk) begin
-    table_addr_q <= z_valid ? {z_page, z_index} : op_addr;
+    table_addr_q <= ahead_valid ? {ahead_page, ahead_index} : op_addr;
     table_wdata_q <= op_data[20:0];
   end
 
@@ -277,7 +275,7 @@ module rx_slicer
     .bq_imag    (state_q[37:22]),
     .decision   (state_q[45:38]),
     .table_word (table_q),
-    .z          (~z_q[2]),
+    .z          (z),
     .level_real (level_real),
     .level_imag (level_imag),
     .error      (e),
@@ -396,7 +394,7 @@ module rx_slicer
   assign sel_power = op_sel == SEL_ERRPOW;
   assign sel_table = op_sel == SEL_TABLE;
 
-  assign state_arrive_hit = z_valid & (z_index == op_addr[4:0]);
+  assign state_arrive_hit = ahead_valid & (ahead_index == op_addr[4:0]);
   assign state_clear_hit = u1_valid & (u1_index == op_addr[4:0]);
   assign power_arrive_hit = u1_valid & (u1_index == op_addr[4:0]);
   assign power_clear_hit = power_write & (power_write_index == op_addr[4:0]);
@@ -404,8 +402,8 @@ module rx_slicer
   always_comb begin
     arrive_hit = 1'b0;
     clear_hit = 1'b0;
-    read_busy = z_valid;
-    write_busy = z_valid;
+    read_busy = ahead_valid;
+    write_busy = ahead_valid;
     if (sel_state) begin
       arrive_hit = state_arrive_hit;
       clear_hit = state_clear_hit;
@@ -434,7 +432,7 @@ module rx_slicer
       power_flight <= '0;
     end else begin
       state_flight <= (state_flight & ~(u1_valid ? (32'd1 << u1_index) : '0))
-                    | (z_valid ? (32'd1 << z_index) : '0);
+                    | (ahead_valid ? (32'd1 << ahead_index) : '0);
       power_flight <= (power_flight & ~(power_write ? (32'd1 << power_write_index) : '0))
                     | (u1_valid ? (32'd1 << u1_index) : '0);
     end
@@ -444,7 +442,7 @@ module rx_slicer
     start_inflight = 1'b0;
     if (host_sel == SEL_STATE) begin
       start_inflight = (state_flight[host_index[4:0]] & ~(u1_valid & (u1_index == host_index[4:0])))
-                     | (z_valid & (z_index == host_index[4:0]));
+                     | (ahead_valid & (ahead_index == host_index[4:0]));
     end else if (host_sel == SEL_ERRPOW) begin
       start_inflight = (power_flight[host_index[4:0]]
                         & ~(power_write & (power_write_index == host_index[4:0])))
@@ -549,8 +547,8 @@ module rx_slicer
 
   // check the read-to-write distance of every tone
   always_ff @(posedge clk) begin
-    if (!rst && z_valid) begin
-      state_read_edge[z_index] <= check_cycle + 16'd2;
+    if (!rst && ahead_valid) begin
+      state_read_edge[ahead_index] <= check_cycle + 16'd2;
     end
     if (!rst && u1_valid) begin
       power_read_edge[u1_index] <= check_cycle + 16'd2;

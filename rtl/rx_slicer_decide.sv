@@ -24,7 +24,6 @@ module rx_slicer_decide (
   logic signed [19:0] fb_ir;
   logic [17:0] gain_q [3];
   logic [2:0] nb_q [NB_DELAY];
-  logic [31:0] z_q [2];
   logic signed [15:0] u_real_q;
   logic signed [15:0] u_imag_q;
   logic signed [23:0] gu_real;
@@ -75,15 +74,13 @@ module rx_slicer_decide (
 
   // Store alternate stages inverted. The kit's flops have only an inverted output, so a stage that
   // holds the complement of the one before needs no inverter. Gain and bit count are inverted in
-  // their even stages. The slicer's last z stage holds z inverted, so its flop output is z itself,
-  // and here stage 0 holds z and stage 1 its complement.
+  // their even stages.
   localparam bit NB_LAST_INVERTED = (NB_DELAY - 1) % 2 == 0;
 
   logic [17:0] gain_late;
   logic [2:0] nb_late;
-  logic [31:0] z_late;
 
-  // hold gain, bit count and z until they are needed
+  // hold gain and bit count until they are needed
   always_ff @(posedge clk) begin
     gain_q[0] <= ~table_word[20:3];
     gain_q[1] <= ~gain_q[0];
@@ -92,18 +89,17 @@ module rx_slicer_decide (
     for (int k = 1; k < NB_DELAY; k++) begin
       nb_q[k] <= ~nb_q[k-1];
     end
-    z_q[0] <= z;
-    z_q[1] <= ~z_q[0];
   end
 
   assign gain_late = ~gain_q[2];
   assign nb_late = NB_LAST_INVERTED ? ~nb_q[NB_DELAY-1] : nb_q[NB_DELAY-1];
-  assign z_late = ~z_q[1];
 
-  // subtract the feedback
+  // Subtract the feedback from z in the cycle in which z arrives. z comes from the equalizer's
+  // output flop in another clock region, so nothing but the subtraction and the saturation may
+  // sit on its path.
   always_ff @(posedge clk) begin
-    u_real_q <= sat16(22'($signed(z_late[15:0])) - 22'(fb_rr) + 22'(fb_ii));
-    u_imag_q <= sat16(22'($signed(z_late[31:16])) - 22'(fb_ri) - 22'(fb_ir));
+    u_real_q <= sat16(22'($signed(z[15:0])) - 22'(fb_rr) + 22'(fb_ii));
+    u_imag_q <= sat16(22'($signed(z[31:16])) - 22'(fb_ri) - 22'(fb_ir));
   end
 
   // Apply the gain, zero-extended to a signed operand. The product is rounded

@@ -10,13 +10,15 @@ module rx_tone_lane_tb;
   // unit timing in cycles after the cycle in which a tone enters the equalizer
   localparam int COEF_READ = 2;
   localparam int Z_OUT = 8;
-  localparam int SLICE_READ = 10;
+  localparam int AHEAD_OUT = Z_OUT - LOOK_AHEAD;
+  localparam int SLICE_READ = AHEAD_OUT + 2;
   localparam int E_OUT = Z_OUT + SLICE_LATENCY;
   localparam int STEP_TAKEN = E_OUT - 1;
-  localparam int COEF_WRITE = 21;
-  localparam int STATE_WRITE = 21;
-  localparam int POWER_READ = 21;
-  localparam int POWER_WRITE = 24;
+  localparam int DECIDE = Z_OUT + 1;
+  localparam int COEF_WRITE = 16;
+  localparam int STATE_WRITE = 16;
+  localparam int POWER_READ = 16;
+  localparam int POWER_WRITE = 19;
 
   // memories of the model
   localparam int M_STATE = TAPS;
@@ -76,10 +78,12 @@ module rx_tone_lane_tb;
   logic [3:0] mu_b;
   logic freeze;
   logic lane_enable;
+  logic ahead_valid;
+  logic [4:0] ahead_index;
+  logic ahead_page;
   logic z_valid;
   logic [4:0] z_index;
   logic [31:0] z;
-  logic z_page;
   logic z_freeze;
   logic e_valid;
   logic [4:0] e_index;
@@ -120,10 +124,12 @@ module rx_tone_lane_tb;
     .tone_freeze (tone_freeze),
     .tail_queue  (tail_queue),
     .mu_w        (mu_w),
+    .ahead_valid (ahead_valid),
+    .ahead_index (ahead_index),
+    .ahead_page  (ahead_page),
     .z_valid     (z_valid),
     .z_index     (z_index),
     .z           (z),
-    .z_page      (z_page),
     .z_freeze    (z_freeze),
     .e_valid     (e_valid),
     .e_index     (e_index),
@@ -141,10 +147,12 @@ module rx_tone_lane_tb;
   rx_slicer #(.LANE(0)) u_slicer (
     .clk         (clk),
     .rst         (rst),
+    .ahead_valid (ahead_valid),
+    .ahead_index (ahead_index),
+    .ahead_page  (ahead_page),
     .z_valid     (z_valid),
     .z_index     (z_index),
     .z           (z),
-    .z_page      (z_page),
     .z_freeze    (z_freeze),
     .freeze      (freeze),
     .mu_b        (mu_b),
@@ -409,6 +417,7 @@ module rx_tone_lane_tb;
   // stimulus state
 
   tone_record active [$];
+  tone_record ahead_expect [$];
   tone_record z_expect [$];
   tone_record e_expect [$];
 
@@ -564,7 +573,7 @@ module rx_tone_lane_tb;
       first = 0;
       last = COEF_WRITE - 3;
     end else if (mem == M_STATE) begin
-      first = Z_OUT;
+      first = AHEAD_OUT;
       last = STATE_WRITE - 3;
     end else begin
       first = POWER_READ - 2;
@@ -678,7 +687,7 @@ module rx_tone_lane_tb;
       first = 0;
       last = COEF_WRITE - 3;
     end else if (mem == M_STATE) begin
-      first = Z_OUT;
+      first = AHEAD_OUT;
       last = STATE_WRITE - 3;
     end else if (mem == M_POWER) begin
       first = POWER_READ - 2;
@@ -719,10 +728,11 @@ module rx_tone_lane_tb;
         t.z = model_z(t);
         z_expect.push_back(t);
       end
-      if (age == SLICE_READ) begin
+      // decide once freeze has been taken with z, from the words read with the look-ahead
+      if (age == DECIDE) begin
         t.frozen = t.tone_freeze | freeze_hist[(t.arrive + Z_OUT) % 1024];
-        t.state = word_at(M_STATE, t.index, cycle);
-        t.table_word = 21'(word_at(M_TABLE, {t.page, 5'(t.index)}, cycle));
+        t.state = word_at(M_STATE, t.index, t.arrive + SLICE_READ);
+        t.table_word = 21'(word_at(M_TABLE, {t.page, 5'(t.index)}, t.arrive + SLICE_READ));
         model_decide(t);
         e_expect.push_back(t);
       end
@@ -750,6 +760,23 @@ module rx_tone_lane_tb;
 
   task automatic output_checks();
     tone_record t;
+    // look-ahead to the slicer
+    if (ahead_expect.size() > 0 && ahead_expect[0].arrive + AHEAD_OUT < cycle) begin
+      check(1'b0, $sformatf("look-ahead of tone %0d missing", ahead_expect[0].index));
+      void'(ahead_expect.pop_front());
+    end
+    if (ahead_valid) begin
+      if (ahead_expect.size() == 0) begin
+        check(1'b0, "ahead_valid without a tone");
+      end else begin
+        t = ahead_expect.pop_front();
+        check(cycle == t.arrive + AHEAD_OUT, $sformatf("look-ahead of tone %0d at cycle %0d, expected %0d",
+                                                       t.index, cycle, t.arrive + AHEAD_OUT));
+        check(ahead_index == 5'(t.index), $sformatf("ahead_index %0d, expected %0d", ahead_index, t.index));
+        check(ahead_page == t.page, $sformatf("tone %0d ahead_page %0d, expected %0d",
+                                              t.index, ahead_page, t.page));
+      end
+    end
     // equalizer output
     if (z_expect.size() > 0 && z_expect[0].arrive + Z_OUT < cycle) begin
       check(1'b0, $sformatf("z of tone %0d missing", z_expect[0].index));
@@ -764,7 +791,8 @@ module rx_tone_lane_tb;
                                                    t.index, cycle, t.arrive + Z_OUT));
         check(z_index == 5'(t.index), $sformatf("z_index %0d, expected %0d", z_index, t.index));
         check(z == t.z, $sformatf("tone %0d z %h, expected %h", t.index, z, t.z));
-        check(z_page == t.page && z_freeze == t.tone_freeze, "z_page or z_freeze");
+        check(z_freeze == t.tone_freeze, $sformatf("tone %0d z_freeze %0d, expected %0d",
+                                                   t.index, z_freeze, t.tone_freeze));
       end
     end
     // slicer output
@@ -965,6 +993,7 @@ module rx_tone_lane_tb;
         t.tail[i] = tail_entry[symbol_tag][i];
       end
       active.push_back(t);
+      ahead_expect.push_back(t);
       tone_valid <= 1'b1;
       tone_index <= 5'(t.index);
       tone_x <= t.x;
