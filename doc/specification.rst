@@ -43,15 +43,20 @@ synthesis and the tap count" gives the causes.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at T = 2 as of commit 46f7359, in which pure delay lines
-and register-to-register copies hold alternate stages inverted (see
-Pipelining). Synthesis of the frozen RTL gives 153,096 cells, and its first
-floorplan fixed the outline: a core of 276.912 x 173.070 um (641 rows of
-5,128 sites), 1.600:1, at 61.97% starting utilization. The die adds a
-2.16 um margin on each side. From the freeze on, the floorplan takes this
-outline whatever the netlist, and sign-off holds the core area to it as a
-goal. Later changes to the function go through an ECO on the routed
-database.
+The RTL was frozen at T = 2 as of commit 46f7359 for release 1.0. Its
+synthesis gave 153,096 cells, and its first floorplan fixed the outline: a
+core of 276.912 x 173.070 um (641 rows of 5,128 sites), 1.600:1, at 61.97%
+starting utilization. The die adds a 2.16 um margin on each side. The
+floorplan takes this outline whatever the netlist, and sign-off holds the
+core area to it as a goal.
+
+Release 1.1 changes the RTL with the function, the outline, the pins, the
+grid and the bumps kept. Constant registers left the transform and the
+equalizer, the error power has a squarer, and the adaptation loop sends the
+tone index ahead to the slicer (see Adaptation loop). Synthesis of the RTL of
+commit a2a0ef7 gives 135,630 cells (run record "Area recovery"), so the
+frozen outline is filled to 56.1% at the floorplan. Later changes to the function go
+through an ECO on the routed database.
 
 Symbols and tones
 -----------------
@@ -952,8 +957,10 @@ The kit's flip-flops have only an inverted output, and synthesis keeps every
 register in the polarity of the RTL, so a register that feeds another
 directly needs an inverter between them. Delay lines and register-to-register
 copies therefore hold alternate stages inverted, which joins each stage to
-the next by a wire. In the frozen RTL this removed 17,340 of the 18,350
-inverters between flops (169,320 cells before, 153,096 after).
+the next by a wire. In the RTL of release 1.0 this removed 17,340 of the
+18,350 inverters between flops (169,320 cells before, 153,096 after).
+Multipliers hold their partial products inverted for the same reason, since
+the kit's adder cells also give their sums inverted.
 
 Clocks, modes and resets
 ------------------------

@@ -164,3 +164,175 @@ Routed netlist, 162,577 cells, 30,510 inverters and 2,682 hold cells:
 
 The kit's libraries in use have no multiplexer cell, so the multiplexer
 column of the count reads 0 throughout and is left out here.
+
+Causes and fixes
+----------------
+
+Each change below was judged by synthesis of the whole lane with the
+release's settings and counted with ``make area-classes``'s script. The
+synthesized count of one text moves by up to about 2% with the order in which
+synthesis meets the gates, so a step's share is its own trial's figure, and
+shares under about 1,500 cells are not told apart from that spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Inverters
+     - Cause and fix
+   * - release 1.0
+     - 153,070
+     - 28,599
+     -
+   * - constant product, constant group, inverted partial products
+     - 150,216
+     - 27,815
+     - The odd pair's last transform stage multiplies by W[32] = -j on every
+       cycle, through a general complex product whose factor register held a
+       constant. It is now a swap and a saturating negation on a five-stage
+       delay line. With two taps the equalizer's first tail group is the
+       rounding constant alone, and its 224 flops went. The multipliers hold
+       their partial products inverted, which the adder cells' inverted sums
+       and the flops' inverted outputs meet without inverters.
+   * - factor select in transform stages 3 and 4
+     - 145,654
+     - 26,578
+     - These stages use two or four twiddle factors, but held each 48-bit
+       factor in flops, so their products saw 48 free bits. They now hold the
+       one or two exponent bits that change and look the factor up behind
+       them, so each product sees constant or shared factor bits.
+   * - squarer for the error power
+     - 140,551
+     - 25,256
+     - The error power squared each part with a general 17 x 17 multiplier
+       in two partial products. A square needs half the partial products, and
+       fits one stage.
+   * - half adder and inverting majority in synthesis
+     - 139,567
+     - 23,958
+     - Synthesis barred every cell of the weakest drive, the half adder and
+       the inverting majority among them, so an adder tree restored the
+       polarity of each carry with an inverter. Both cells are now free.
+   * - tone loop five cycles shorter
+     - 135,630
+     - 23,709
+     - Each equalizer held a tone's coefficient words and input signs for
+       the 16 cycles from read to its error, and each slicer held z for five
+       cycles while it read the tone state. The equalizer now sends the tone's
+       index and page to the slicer five cycles ahead of z, so the slicer's
+       reads and feedback products are done when z arrives. The lines lost
+       2,700 flops (34,292 left).
+
+The last row is the synthesis of commit a2a0ef7, the build of this release.
+
+What did not work
+-----------------
+
+* Registers that hold their complement. Synthesis chose the complement for
+  10,482 registers of the lane when its register policy allowed it (with
+  merges of equal registers and removal of constant ones as well), which gave
+  138,332 cells and 23,138 inverters on the RTL of release 1.0. Synthesis
+  sets the policy for the whole lane, so the trial covered every unit at
+  once. Sign-off's register check (``signoff run --only rtl`` on a layout of
+  that netlist) failed: 18,870 of 36,436 registers' next states differ from
+  the RTL, because it pairs each register with the RTL's by name and value.
+  Complement registers are therefore not shipped, and the inversions stay in
+  the RTL where a register's complement serves (delay lines, partial
+  products).
+* Registers equal to others or constant from reset, removed by synthesis.
+  With the register policy that keeps names and polarity but lets such
+  registers go, synthesis gave 141,849 cells on the RTL of release 1.0, but
+  sign-off's register check failed for 4,758 of 37,099 registers, mostly
+  copies of the tone metadata in the four tone lanes that were merged into
+  one. The fixes above instead remove the constant registers from the RTL.
+* Every cell of the weakest drive. Freeing all of them cut the inverters to
+  22,993 but raised the cells to 159,071, since synthesis then spends the
+  area it saves on more and smaller gates. Only the half adder and the
+  inverting majority were freed.
+* The factor select in transform stages 1 and 2. With eight factors in
+  stage 2 the table before the product became the latest path (80 ps short by
+  the synthesis estimate), and with sixteen in stage 1 135 ps short, for no
+  saving beyond the spread of synthesis.
+* Memory clock pins one stage earlier. Hanging each group of memories on one
+  strong buffer fed from the net above its leaf, in place of a copy of the
+  leaf's driver and a buffer at each pin, left the hold cells after the tree
+  at 2,545 (1,448 at memory inputs), against 2,556 (1,484) in release 1.0.
+  The worst hold into a memory at FF before repair read -29.2 ps, against
+  -24.1 ps in release 1.0, so the memories did not come out earlier than the
+  flops that launch into them. Why was not traced within this release, and
+  the change was not kept.
+
+After: build of commit a2a0ef7
+------------------------------
+
+``make area-classes`` on the clean build of a2a0ef7, with the flow unchanged
+but for the synthesis settings above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 synthesized
+     - 1.1 synthesized
+     - 1.0 routed
+     - 1.1 routed
+   * - flops
+     - 37,866
+     - 34,292
+     - 37,868
+     - 34,294
+   * - inverters after a flop
+     - 11,406
+     - 9,662
+     - 11,496
+     - 9,815
+   * - inverters after an adder
+     - 7,268
+     - 5,444
+     - 7,190
+     - 5,378
+   * - inverters after other logic
+     - 9,925
+     - 8,603
+     - 11,824
+     - 10,673
+   * - adder cells
+     - 13,287
+     - 11,761
+     - 13,338
+     - 11,847
+   * - buffers
+     - 934
+     - 801
+     - 2,440
+     - 2,606
+   * - clock cells
+     - 5
+     - 5
+     - 1,530
+     - 1,157
+   * - hold cells
+     - 0
+     - 0
+     - 2,682
+     - 2,420
+   * - other logic
+     - 72,379
+     - 65,062
+     - 74,209
+     - 68,103
+   * - cells
+     - 153,070
+     - 135,630
+     - 162,577
+     - 146,293
+
+The routed lane has 146,293 cells, 293 over the goal of 146,000. Synthesis
+estimated the new latest path, from the exponent select of transform stage 3
+through its factor table into the product, 86 ps short of the clock, against
+53 ps in release 1.0, and the timing repair after the clock tree added about
+3,400 cells where release 1.0's added about 900. After routing, setup at SS
+read +17.0 ps and hold at FF +2.3 ps before the ECO on the router's
+extraction, so the freed area bought no timing margin that this build shows.
+No whole sign-off run was made on this build, and power was not measured.

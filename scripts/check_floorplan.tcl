@@ -72,8 +72,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+# The outline was sized for 62% at the RTL freeze and is kept since, so a later netlist may fill it less
 if {$stage eq "floorplan"} {
-    if {abs($utilization - 62.0) > 1.0} { fail [format "utilization %.2f%%" $utilization] } else { pass [format "utilization %.2f%%" $utilization] }
+    set frozen_width [expr {$frozen_sites * 0.054}]
+    set frozen_height [expr {$frozen_rows * 0.27}]
+    if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {
+        fail [format "core %.3f x %.3f um is not the frozen %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+    } else {
+        pass [format "core is the frozen outline of %d rows of %d sites" $frozen_rows $frozen_sites]
+    }
+    if {$utilization > 63.0} { fail [format "utilization %.2f%%" $utilization] } else { pass [format "utilization %.2f%%, at most the 62%% of the freeze" $utilization] }
 } else {
     puts [format "check: note utilization %.2f%% with taps and fill left out, at the %s stage" $utilization $stage]
 }

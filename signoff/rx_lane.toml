@@ -91,3 +91,8 @@ reason = "the bridge's held answer: loaded before the answer toggle flips and re
 figure = "core_area_um2"
 min = 47925.0
 max = 47925.4
+
+# release 1.1: cells placed and routed, the project's own goal
+[[goal]]
+figure = "placed_cells"
+max = 146000

@@ -98,11 +98,11 @@ expect slack_pending pass 'open func ss setup worst -[0-9.]+ ps'
 run pending_unreadable CHECK_DB="$good_db" CHECK_PENDING=tests/cases/pending_unreadable CHECK_ITEMS=vt $pnr scripts/check_route.tcl
 expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 2 cannot be read'
 
-# Outline and starting utilization of the shortened floorplan; M8 on the broken routed copy
+# Outline of the shortened floorplan; M8 on the broken routed copy
 run floorplan CHECK_STAGE=floorplan CHECK_DB="$cases/floorplan/floorplan.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
 expect floorplan fail 'FAIL core is [0-9.]+:1'
 expect floorplan fail 'FAIL die is [0-9.]+:1'
-expect floorplan fail 'FAIL utilization [0-9.]+%'
+expect floorplan fail 'FAIL core [0-9.]+ x [0-9.]+ um is not the frozen'
 run upper_layers CHECK_STAGE=routed CHECK_DB="$cases/route/routed.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
 expect upper_layers fail 'FAIL signal net .* uses M8 or M9'
 
