@@ -4,10 +4,11 @@ module table_under_proof
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        z_valid,
+  input  logic        ahead_valid,
+  input  logic [4:0]  ahead_index,
+  input  logic        ahead_page,
   input  logic [4:0]  z_index,
   input  logic [31:0] z,
-  input  logic        z_page,
   input  logic        z_freeze,
   input  logic        freeze,
   input  logic [3:0]  mu_b,
@@ -33,19 +34,35 @@ module table_under_proof
   logic [2:0]  bits_count;
   logic [5:0]  bits_data;
   logic [1:0]  select;
+  logic [LOOK_AHEAD-1:0] ahead_line;
+  logic        z_valid;
 
   // The registers select tone state, error power or the table, never the fourth code.
   assign select = (host_sel == 2'd3) ? SEL_TABLE : host_sel;
+
+  // The slicer reads a tone's table word with its look-ahead, so z_valid follows ahead_valid
+  // exactly as the equalizer's metadata line sends them, cleared by the same reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_line <= '0;
+    end else begin
+      ahead_line <= {ahead_line[LOOK_AHEAD-2:0], ahead_valid};
+    end
+  end
+
+  assign z_valid = ahead_line[LOOK_AHEAD-1];
 
   rx_slicer #(
     .LANE (0)
   ) u_slicer (
     .clk         (clk),
     .rst         (rst),
+    .ahead_valid (ahead_valid),
+    .ahead_index (ahead_index),
+    .ahead_page  (ahead_page),
     .z_valid     (z_valid),
     .z_index     (z_index),
     .z           (z),
-    .z_page      (z_page),
     .z_freeze    (z_freeze),
     .freeze      (freeze),
     .mu_b        (mu_b),
