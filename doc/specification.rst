@@ -920,7 +920,10 @@ symbol that completes just before a disable still gets its clocks.
 The counts are loaded at each symbol start (input and FFT also while the
 lane is enabled) and count down to zero. The spans leave 18 cycles or more
 over the last activity of the current units after a symbol start, measured
-in a lane simulation. They must be revisited when a unit's latency changes.
+in a lane simulation. The last bits of a symbol reach the packer 153 cycles
+after its start, and the packer's FIFO write follows a word's last bits by
+six cycles, so a word completed by the last tone is written in cycle 159.
+The spans must be revisited when a unit's latency changes.
 
 .. list-table::
    :header-rows: 1

@@ -190,11 +190,12 @@ fi
 # read, so those outputs are compared with their valid and every other output in every cycle.
 skipped=0
 if [ "${SKIP_SLICER_PROOF:-0}" = 1 ]; then
-  # The slicer proof takes about ten minutes, so continuous integration leaves it to make mutant-proofs
+  # The slicer proof takes a minute or more, so continuous integration leaves it to make mutant-proofs
   echo "SKIP slicer of lane 0: left out on request (SKIP_SLICER_PROOF=1); make mutant-proofs and make signoff run it"
   skipped=1
 else
-  table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_square.sv rx_slicer_decide.sv rx_slicer.sv)
+  # The harness file also holds the squarer with its product left free, so rx_square.sv is not read.
+  table_files=(rx_pkg.sv sram_2p_32x46.sv sram_1p_64x21.sv rx_slicer_decide.sv rx_slicer.sv)
 
   table_ok=0
   copy_sources "$build/table_gold" "" "${table_files[@]}" || table_ok=1

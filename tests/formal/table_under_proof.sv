@@ -90,3 +90,35 @@ module table_under_proof
   assign data_seen = bits_valid ? bits_data : '0;
 
 endmodule
+
+// Pipelined square with its product left free
+module rx_square #(
+  parameter int WIDTH = 17
+) (
+  input  logic                     clk,
+  input  logic signed [WIDTH-1:0]  a,
+  output logic [2*WIDTH-1:0]       p
+);
+
+  logic [63:0] product;
+  logic [2*WIDTH-1:0] square_inverted;
+  logic [2*WIDTH-1:0] square_q;
+  logic [2*WIDTH-1:0] p_inverted;
+
+  // The proof gives the square as a value of the operand alone, like the products of rx_mult,
+  // because a real squarer in both copies keeps the sequential proof from closing.
+  proof_product u_square (
+    .a (64'(a)),
+    .b (64'(a)),
+    .p (product)
+  );
+
+  always_ff @(posedge clk) begin
+    square_inverted <= ~(2*WIDTH)'(product);
+    square_q <= ~square_inverted;
+    p_inverted <= ~square_q;
+  end
+
+  assign p = ~p_inverted;
+
+endmodule
