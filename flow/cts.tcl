@@ -19,8 +19,10 @@ set row [expr {round(0.27 * $dbu)}]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set pad_cell BUFx2_ASAP7_75t_SL
-set hold_margin 5
-set macro_hold_margin 10
+# Hold margins of the tree stage. Ends that meet hold here are not padded further, since the ECO repairs
+# every miss on the routed wires with sign-off's extraction; the macros keep 5 ps for their typical-only view
+set hold_margin 0
+set macro_hold_margin 5
 # Free the delay cells, which the platform bars, for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
