@@ -54,9 +54,10 @@ Release 1.1 changes the RTL with the function, the outline, the pins, the
 grid and the bumps kept. Constant registers left the transform and the
 equalizer, the error power has a squarer, and the adaptation loop sends the
 tone index ahead to the slicer (see Adaptation loop). Synthesis of the RTL of
-commit a2a0ef7 gives 135,630 cells (run record "Area recovery"), so the
-frozen outline is filled to 56.1% at the floorplan. Later changes to the function go
-through an ECO on the routed database.
+commit a2a0ef7, at the settings of commit 34e10eb, gives 130,942 cells (run
+record "Area recovery"), so the frozen outline is filled to 55.3% at the
+floorplan. Later changes to the function go through an ECO on the routed
+database.
 
 Symbols and tones
 -----------------

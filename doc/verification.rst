@@ -243,6 +243,36 @@ reset check.
 Mutants that change no port
 ---------------------------
 
+On the RTL of release 1.1 (commit a2a0ef7) sign-off's mutant check drew
+other mutants where the text changed, and left five survivors within both
+bars (``signoff run --only lock,design,bench,coverage,mutants``). Survivors
+26 and 104 are mutants 25 and 105 below, drawn again under new numbers, and
+their unit proofs still pass. The other three are weaknesses of the bench,
+not proved harmless:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - State
+   * - 6: bit 9 of the constant in ``in_b[31:16] == 16'h8000`` inverted, in
+       a butterfly of stage 3
+     - The clip correction of the part sum for an imaginary pair of 32767 and
+       -32256, a pair that the bench's symbols never bring
+     - open, wants a butterfly case at those values
+   * - 16: bit 7 of the middle stage of an error squarer held at 0
+     - The error power of tones whose squared error has bit 7 set
+     - open, the bench's error power reads do not reach it
+   * - 105: the compare of the look-ahead index with a host address inverted
+     - When a host access to a tone state counts as meeting a tone in flight
+     - open, wants a host access in the cycle of a look-ahead
+
+The section below is that of release 1.0.
+
+Release 1.0 survivors
+~~~~~~~~~~~~~~~~~~~~~
+
 The sign-off's mutant check of commit 46f7359 leaves four survivors that its
 proof does not settle in time (28 of 30 and 18 of 20 caught). None of them
 changes a port under any legal input, so the bench has no test for them.
@@ -250,7 +280,9 @@ Each is proved equal to the original unit by ``make mutant-proofs``, which
 fails on the bad input of each proof kept in ``tests/cases/`` and fails on a
 proof that does not finish. Mutants 5, 25 and 105 are proved by induction on
 their unit, mutant 100 by a sequential equivalence proof of the slicer (about
-ten minutes, so continuous integration leaves it out and says so). The
+ten minutes on the RTL of release 1.0 and about one on that of release 1.1,
+where the squarer's product is left free as the multipliers' are; continuous
+integration leaves it out and says so). The
 proofs cover their unit, not the lane, and sign-off does not read them.
 
 .. list-table::

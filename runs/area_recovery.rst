@@ -223,8 +223,19 @@ shares under about 1,500 cells are not told apart from that spread.
        index and page to the slicer five cycles ahead of z, so the slicer's
        reads and feedback products are done when z arrives. The lines lost
        2,700 flops (34,292 left).
+   * - synthesis at high effort
+     - 130,942
+     - 22,965
+     - Synthesis at its default effort missed the clock by 86 ps by its own
+       estimate, and layout repair then added about 3,800 buffers. At high
+       effort it missed by 57 ps with fewer cells, and placement and the
+       tree stage added 3,136 repair buffers in place of 3,830.
 
-The last row is the synthesis of commit a2a0ef7, the build of this release.
+The last row is the synthesis of commit 34e10eb, the build of this release.
+The tree stage also repairs hold to 0 ps now (5 ps at the memories) in place
+of 5 ps (15 ps), since the ECO repairs every miss on the routed wires with
+sign-off's extraction. On the netlist of a2a0ef7 that took the tree stage's
+hold cells from 2,165 to 2,034.
 
 What did not work
 -----------------
@@ -263,11 +274,10 @@ What did not work
   flops that launch into them. Why was not traced within this release, and
   the change was not kept.
 
-After: build of commit a2a0ef7
+After: build of commit 34e10eb
 ------------------------------
 
-``make area-classes`` on the clean build of a2a0ef7, with the flow unchanged
-but for the synthesis settings above:
+``make area-classes`` on the clean build of 34e10eb:
 
 .. list-table::
    :header-rows: 1
@@ -284,55 +294,110 @@ but for the synthesis settings above:
      - 34,294
    * - inverters after a flop
      - 11,406
-     - 9,662
+     - 9,744
      - 11,496
-     - 9,815
+     - 9,884
    * - inverters after an adder
      - 7,268
-     - 5,444
+     - 5,671
      - 7,190
-     - 5,378
+     - 5,632
    * - inverters after other logic
      - 9,925
-     - 8,603
+     - 7,550
      - 11,824
-     - 10,673
+     - 9,429
    * - adder cells
      - 13,287
-     - 11,761
+     - 12,309
      - 13,338
-     - 11,847
+     - 12,316
    * - buffers
      - 934
-     - 801
+     - 985
      - 2,440
-     - 2,606
+     - 2,546
    * - clock cells
      - 5
      - 5
      - 1,530
-     - 1,157
+     - 1,296
    * - hold cells
      - 0
      - 0
      - 2,682
-     - 2,420
+     - 2,356
    * - other logic
      - 72,379
-     - 65,062
+     - 60,386
      - 74,209
-     - 68,103
+     - 61,619
    * - cells
      - 153,070
-     - 135,630
+     - 130,942
      - 162,577
-     - 146,293
+     - 139,372
 
-The routed lane has 146,293 cells, 293 over the goal of 146,000. Synthesis
-estimated the new latest path, from the exponent select of transform stage 3
-through its factor table into the product, 86 ps short of the clock, against
-53 ps in release 1.0, and the timing repair after the clock tree added about
-3,400 cells where release 1.0's added about 900. After routing, setup at SS
-read +17.0 ps and hold at FF +2.3 ps before the ECO on the router's
-extraction, so the freed area bought no timing margin that this build shows.
-No whole sign-off run was made on this build, and power was not measured.
+By unit, routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.0 cells
+     - 1.1 cells
+     - 1.1 flops
+     - 1.1 inverters
+     - 1.1 hold cells
+   * - transform
+     - 74,569
+     - 60,918
+     - 15,341
+     - 10,889
+     - 764
+   * - equalizers
+     - 42,439
+     - 38,034
+     - 9,988
+     - 6,362
+     - 601
+   * - slicers
+     - 36,363
+     - 31,548
+     - 6,696
+     - 5,541
+     - 660
+   * - input
+     - 3,199
+     - 3,010
+     - 932
+     - 792
+     - 92
+   * - packer, FEC side, AHB, registers, clocking
+     - 6,007
+     - 5,862
+     - 1,337
+     - 1,361
+     - 239
+   * - total
+     - 162,577
+     - 139,372
+     - 34,294
+     - 24,945
+     - 2,356
+
+Shares of the saving at synthesis (22,128 cells): constant product,
+constant group and inverted partial products 2,854; factor select 4,562;
+squarer 5,103; half adder and inverting majority 984, on a separate trial of
+the same text; the shorter loop 3,937; high effort 4,688. The spread of
+synthesis blurs shares under about 1,500 cells.
+
+The routed lane has 139,372 cells, 6,628 under the goal of 146,000. The
+inverters (22,965 at synthesis) and the hold cells (2,356) miss their
+targets, and stand in ``tb/pending``. Of the hold cells, 1,158 stand at
+memory inputs (1,484 in release 1.0) and 426 on scan hops within a region.
+The memories ask for 50 ps of hold, about one hold cell's delay more than a
+flop's clock-to-output at FF, although their clock pins already come 8 to 18
+ps before their regions' means at SS (trunk report of the routed build). The
+rx_clk skew on that build is 48.1 ps at SS with 5% OCV and path pessimism
+removed (54.1 ps in release 1.0), and the insertion at most 304.0 ps.

@@ -153,3 +153,64 @@ The figures rest on the memories' typical-only timing views and are
 estimates. Commands: ``make hold-classes``, which ``make signoff`` runs, on the
 clean build of e46957a; the counts before came from the same script on the
 build of 32b54d1.
+
+Release 1.1: build of 34e10eb
+-----------------------------
+
+The tree stage now repairs hold to 0 ps, and to 5 ps at the memories, in
+place of 5 ps and 15 ps, since the ECO repairs every remaining miss on the
+routed wires with sign-off's extraction. The netlist of release 1.1 has 2,700
+fewer flops in the tone loops and none of the constant product registers.
+``make hold-classes`` on the clean build of 34e10eb:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Class
+     - after the tree
+     - after routing
+     - after the func ECO
+     - after the shift ECO
+   * - memory inputs, write data
+     - 910
+     - 910
+     - 910
+     - 910
+   * - memory inputs, addresses and enables
+     - 247
+     - 247
+     - 248
+     - 248
+   * - scan shift within a region
+     - 426
+     - 426
+     - 426
+     - 426
+   * - functional, flop to flop between regions
+     - 227
+     - 238
+     - 301
+     - 388
+   * - functional, flop to flop within a region
+     - 277
+     - 277
+     - 277
+     - 277
+   * - other (logic, between clocks, ports, scan between regions)
+     - 86
+     - 86
+     - 88
+     - 107
+   * - total
+     - 2,173
+     - 2,184
+     - 2,250
+     - 2,356
+
+The total is 2,356 against the plan's 2,000, which stays open. The memory
+inputs take 1,158 cells (1,484 in release 1.0). Which of the changes brought
+that drop was not traced. On this build the memories' clock pins come 8 to
+18 ps before their regions' means at SS. A trial that hung each group of memories on one buffer a stage
+above its leaf left the count after the tree unchanged (run record "Area
+recovery").
