@@ -39,6 +39,19 @@ for {set round 0} {$round < 10 && [llength $paths]} {incr round} {
     set paths [missing_paths]
 }
 puts "eco_setup: $swapped cells swapped to SLVT in $round rounds, [llength $paths] rx_clk ends still miss at SS"
+
+# Swap the scan enable's leaf buffers to their SLVT twins as well. On sign-off's extraction one BUFx4 leaf
+# with 77 enable pins reached 326 ps of slew at SS against the 320 ps limit, while the layout's own
+# estimate showed none; the twin drives harder in the same footprint and on the same wires.
+set enable_swaps 0
+foreach inst [$block getInsts] {
+    if {![string match scan_en_leaf_buffer_* [$inst getName]]} continue
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr enable_swaps }
+}
+puts "eco_setup: $enable_swaps scan enable leaf buffers swapped to SLVT"
 write_db $build/eco.odb
 write_def $build/eco.def
 source flow/report_corners.tcl
