@@ -231,14 +231,20 @@ clean:
 FORCE:
 
 # Unit benches of the RTL and of the reference model
-UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset
+UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset butterfly square
 
-.PHONY: unit bench function ci
+.PHONY: unit unit-mutants bench function ci
 unit:
 	@for bench in $(UNIT_BENCHES); do \
 	  echo "== unit bench $$bench"; \
 	  env -u BUILD_DIR bash tests/unit/run_$$bench.sh || exit 1; \
 	done
+
+# Unit benches on the mutants in tests/cases that the lane bench cannot kill. Each bench must pass
+# on the RTL and fail with its expected check on a patched copy. MUTANTS may name some of them.
+MUTANTS ?=
+unit-mutants:
+	env -u BUILD_DIR bash tests/unit/run_mutants.sh $(MUTANTS)
 
 # The lane bench on its own, with a line a run
 bench:
@@ -270,7 +276,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants || status=1; \
 	exit $$status
 
 # What continuous integration runs on every landing

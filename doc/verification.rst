@@ -247,8 +247,11 @@ On the RTL of release 1.1 (commit a2a0ef7) sign-off's mutant check drew
 other mutants where the text changed, and left five survivors within both
 bars (``signoff run --only lock,design,bench,coverage,mutants``). Survivors
 26 and 104 are mutants 25 and 105 below, drawn again under new numbers, and
-their unit proofs still pass. The other three are weaknesses of the bench,
-not proved harmless:
+their unit proofs still pass. The whole sign-off run of commit 9e41266
+left the same five. The other three are weaknesses of the bench,
+not proved harmless. Unit benches now fail on each of them, but sign-off's
+mutant check runs only the lane bench, which does not reach them, so it
+still counts all three as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +261,110 @@ not proved harmless:
      - State
    * - 6: bit 9 of the constant in ``in_b[31:16] == 16'h8000`` inverted, in
        a butterfly of stage 3
-     - The clip correction of the part sum for an imaginary pair of 32767 and
-       -32256, a pair that the bench's symbols never bring
-     - open, wants a butterfly case at those values
+     - The clip correction of the part sum, which moves from the imaginary
+       pair of 32767 and -32768 to the pair of 32767 and -32256. The bench's
+       symbols bring neither pair to that butterfly.
+     - Killed in unit. The butterfly bench fails on the part sum of every
+       operand pair with either imaginary pair (``make unit-mutants``), and
+       the FFT bench's random butterfly check fails on it too. Sign-off
+       still counts it as a survivor.
    * - 16: bit 7 of the middle stage of an error squarer held at 0
      - The error power of tones whose squared error has bit 7 set
-     - open, the bench's error power reads do not reach it
+     - Killed in unit. The squarer bench fails on every input whose square
+       has bit 7 set (``make unit-mutants``), and the tone lane bench fails
+       on its error power reads. Sign-off still counts it as a survivor,
+       because the lane bench's error power reads do not reach it.
    * - 105: the compare of the look-ahead index with a host address inverted
      - When a host access to a tone state counts as meeting a tone in flight
-     - open, wants a host access in the cycle of a look-ahead
+     - Killed in unit, with either compare inverted. The tone lane bench's
+       accesses aimed at a look-ahead fail with a commit that lands while its
+       tone is in flight, and with one still open after the lane went idle
+       (``make unit-mutants``). Sign-off still counts it as a survivor,
+       because the lane bench does not aim a host access at a look-ahead.
+
+Unit benches for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three unit benches of ``make unit`` reach the three survivors. Each checks
+its unit against the specification's arithmetic or its rules for requests
+that meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Case
+     - Expected from
+   * - ``tests/unit/rx_butterfly_tb.sv``
+     - ``rx_fft_butterfly`` alone, every combination of 14 edge values
+       (among them -32768, -32256 and 32767) in the four parts, then 50,000
+       random operand pairs
+     - half(a, b) of the specification for the sum and the difference, and
+       the sum of the difference's parts for the part sum
+   * - ``tests/unit/rx_square_tb.sv``
+     - ``rx_square`` with all 2^17 inputs in counting order and again in a
+       scattered order
+     - a·a, three cycles later
+   * - ``tests/unit/rx_tone_lane_tb.sv``
+     - 116 single tone state accesses, each aimed at one phase of a symbol,
+       before the random run: commits with the lane enabled and disabled and
+       reads, started three cycles before a tone's look-ahead to two cycles
+       after it, for tones 0, 1, 6, 11, 20 and 31, and commits to tones 0
+       to 3 started at the look-ahead of tone 20. The lane goes idle after
+       each symbol.
+     - Where requests meet. A commit to a tone in flight, or to one read in
+       the cycle of the commit, lands at the tone's write-back and no
+       earlier. Any other commit lands at the next cycle in which the write
+       port is free, which the bench bounds by failing an access still open
+       10 cycles after the lane went idle. That leaves room for the read and
+       the write of a commit that keeps the decision.
+
+``make unit-mutants`` (``tests/unit/run_mutants.sh``) runs these benches on
+the RTL, where each must pass, and then on a copy of ``rtl/`` with each
+mutant's patch from ``tests/cases`` applied, where each must fail with its
+expected check. A patch that does not apply or changes nothing, a failed
+build and a failure without the expected check all fail the target. The tone
+lane bench runs one configuration there (TAPS 2, seed 3), past the slicer's
+own assertions, so that the bench's checks and not an assertion in the
+changed RTL must catch the mutant. The target takes under a minute at four
+jobs (46 to 59 s in three runs from an empty build folder). It runs in
+``make signoff`` and not in ``make ci``, which keeps continuous integration
+within its time. ``MUTANTS`` may name some of the patches, without ``.patch``,
+to run only those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Mutant
+     - Bench
+     - First failing check
+   * - ``mutant_butterfly_clip_bit9.patch``
+     - 6
+     - butterfly
+     - part sum of a (-32768, 32767) b (-32768, -32768): 32768, expected
+       32767
+   * - ``mutant_square_bit7.patch``
+     - 16, in both squarers
+     - squarer
+     - square of 12: 16, expected 144
+   * - ``mutant_ahead_op_addr.patch``
+     - 105, ``ahead_index == op_addr[4:0]`` of the request in progress
+     - tone lane
+     - commit to tone 0 with the lane disabled, started a cycle before its
+       look-ahead, lands while the tone is in flight
+   * - ``mutant_ahead_host_index.patch``
+     - 105, ``ahead_index == host_index[4:0]`` of a request as it starts
+     - tone lane
+     - commit to tone 0 with the lane disabled, started in the cycle of its
+       look-ahead, lands while the tone is in flight
+
+Before the aimed accesses, the slicer's own assertion that no word is read
+again before its override is written stopped the tone lane bench on both
+mutants early in its random run. Past that assertion, the bench's own checks
+failed on the ``host_index`` compare in three of its four configurations and
+passed the ``op_addr`` compare in all four, because a commit left waiting for
+the tone's next write-back still leaves the host's b in the word.
 
 The section below is that of release 1.0.
 

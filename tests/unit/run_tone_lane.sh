@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/tone_lane}
 symbols=${SYMBOLS:-400}
+selected=${RUNS:-}
 passed=0
 failed=0
 
@@ -58,7 +59,7 @@ run() {
   echo "build $name (TAPS $taps, seed $seed, $symbols symbols)"
   mkdir -p "$dir"
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique \
+      --x-assign unique --x-initial unique ${VERILATOR_FLAGS:-} \
       -GTAPS="$taps" -GSYMBOLS="$symbols" --top-module rx_tone_lane_tb \
       -Mdir "$dir/obj" -o sim \
       "${sources[@]}" "$root/tests/unit/rx_tone_lane_tb.sv" > "$dir/build.log" 2>&1; then
@@ -67,23 +68,29 @@ run() {
     return
   fi
   echo "run $name"
-  "$dir/obj/sim" +verilator+seed+"$seed" +verilator+rand+reset+2 2>&1 | tee "$dir/run.log"
+  "$dir/obj/sim" +verilator+seed+"$seed" +verilator+rand+reset+2 ${SIM_ARGS:-} 2>&1 | tee "$dir/run.log"
   local status=${PIPESTATUS[0]}
-  if [ "$status" -eq 0 ] && grep -q "^PASS$" "$dir/run.log"; then
+  if [ "$status" -eq 0 ] && grep -q "^PASS$" "$dir/run.log" && ! grep -q "%Error" "$dir/run.log"; then
     record "$name" 0
   else
     record "$name" 1
   fi
 }
 
-lint rx_pteq -GTAPS=6
-lint rx_pteq -GTAPS=2
-lint rx_slicer
+if [ "${LINT:-1}" -eq 1 ]; then
+  lint rx_pteq -GTAPS=6
+  lint rx_pteq -GTAPS=2
+  lint rx_slicer
+fi
 
-run taps6_seed1 6 1
-run taps6_seed2 6 2
-run taps2_seed3 2 3
-run taps7_seed4 7 4
+# run each configuration, or those named in RUNS
+for entry in "taps6_seed1 6 1" "taps6_seed2 6 2" "taps2_seed3 2 3" "taps7_seed4 7 4"; do
+  read -r name taps seed <<< "$entry"
+  if [ -n "$selected" ] && [[ " $selected " != *" $name "* ]]; then
+    continue
+  fi
+  run "$name" "$taps" "$seed"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,6 +28,9 @@ module rx_tone_lane_tb;
   localparam int HIST = 4;
   localparam int NEVER = -1000000;
   localparam int HOST_TIMEOUT = 200;
+  // An access that finds the lane idle has its port at once. A tone state commit with the lane
+  // enabled reads the word before it writes, so allow for a read and a write after the lane stops.
+  localparam int IDLE_LIMIT = 10;
   localparam logic [45:0] POWER_MAX = {46{1'b1}};
 
   // one tone of one symbol
@@ -61,6 +64,9 @@ module rx_tone_lane_tb;
     bit keep;
     int phase;
     int hold_until;
+    int aim;
+    int queued;
+    bit idle_reported;
   endclass
 
   logic clk = 1'b0;
@@ -454,6 +460,11 @@ module rx_tone_lane_tb;
   int cov_read_flight [MEMS];
   int cov_table_write = 0;
   int cov_back_to_back = 0;
+  int cov_aimed_override = 0;
+  int cov_aimed_direct = 0;
+  int cov_aimed_read = 0;
+  int lane_busy_last = 0;
+  int idle_wait_longest = 0;
 
   // random words
 
@@ -557,6 +568,8 @@ module rx_tone_lane_tb;
     op.mem = mem;
     op.index = index;
     op.data = random_word(mem);
+    op.aim = -1;
+    op.queued = cycle;
     if (mem == M_TABLE) begin
       op.data = {25'd0, op.data[20:0]};
     end
@@ -756,6 +769,9 @@ module rx_tone_lane_tb;
     while (active.size() > 0 && cycle - active[0].arrive > POWER_WRITE) begin
       void'(active.pop_front());
     end
+    if (active.size() > 0 || tones_left > 0) begin
+      lane_busy_last = cycle;
+    end
   endtask
 
   task automatic output_checks();
@@ -830,6 +846,7 @@ module rx_tone_lane_tb;
     int write_edge;
     int tone_read;
     int tone_write;
+    int idle_wait;
     bit override;
     ack = (unit == 0) ? pteq_ack : slicer_ack;
     rdata = (unit == 0) ? pteq_rdata : slicer_rdata;
@@ -838,12 +855,22 @@ module rx_tone_lane_tb;
       check(!ack, $sformatf("host_ack of unit %0d without a request", unit));
       return;
     end
+    idle_wait = cycle - ((op.start > lane_busy_last) ? op.start : lane_busy_last);
     if (!ack) begin
       check(cycle - op.start < HOST_TIMEOUT, $sformatf("host access of unit %0d timed out", unit));
+      if (!op.idle_reported) begin
+        check(idle_wait <= IDLE_LIMIT,
+              $sformatf("host access of unit %0d to memory %0d word %0d still open %0d cycles after the lane went idle",
+                        unit, op.mem, op.index, idle_wait));
+        op.idle_reported = idle_wait > IDLE_LIMIT;
+      end
       if (cycle - op.start >= HOST_TIMEOUT) begin
         current[unit] = null;
       end
       return;
+    end
+    if (idle_wait > idle_wait_longest) begin
+      idle_wait_longest = idle_wait;
     end
     if (!op.write) begin
       // the read happened two edges before the acknowledge
@@ -863,6 +890,9 @@ module rx_tone_lane_tb;
       end
       if (op.phase >= 0) begin
         cov_read_phase[unit][op.phase]++;
+      end
+      if (op.aim >= 0) begin
+        cov_aimed_read++;
       end
     end else begin
       // the write landed at this edge; it must not land inside a tone's flight
@@ -904,6 +934,13 @@ module rx_tone_lane_tb;
       if (override && op.mem == M_POWER) begin
         cov_override_power++;
       end
+      if (op.aim >= 0) begin
+        if (override) begin
+          cov_aimed_override++;
+        end else begin
+          cov_aimed_direct++;
+        end
+      end
       if (op.mem == M_TABLE) begin
         cov_table_write++;
       end
@@ -925,6 +962,17 @@ module rx_tone_lane_tb;
       hold_req[unit] = 1'b0;
       after_ack[unit] = 1'b1;
       return;
+    end
+    // hold an aimed access back until its phase of the next symbol
+    if (pending[unit].size() > 0 && pending[unit][0].aim >= 0) begin
+      if (symbol_start < pending[unit][0].queued || cycle - symbol_start < pending[unit][0].aim) begin
+        after_ack[unit] = 1'b0;
+        release_host(unit);
+        return;
+      end
+      check(cycle - symbol_start == pending[unit][0].aim,
+            $sformatf("aimed host access issued at phase %0d, not at %0d", cycle - symbol_start,
+                      pending[unit][0].aim));
     end
     if (pending[unit].size() == 0
         && !(random_host && (phase_hole(unit) || $urandom_range(0, after_ack[unit] ? 2 : 5) == 0))) begin
@@ -1099,6 +1147,51 @@ module rx_tone_lane_tb;
     end
   endtask
 
+  // Start one symbol with a tone state access held for one phase of it, and let the lane go idle
+  // after it, so that a commit left waiting for the tone's next read shows.
+  task automatic aimed_access(input bit write, input int index, input int aim, input bit enable,
+                              input bit frozen);
+    host_op op;
+    lane_enable = enable;
+    freeze = frozen;
+    wait_cycles(2);
+    op = make_op(write, M_STATE, index);
+    op.aim = aim;
+    pending[1].push_back(op);
+    schedule_on = 1'b1;
+    while (tones_left == 0) begin
+      @(posedge clk);
+    end
+    schedule_on = 1'b0;
+    wait_drain();
+    wait_host_idle();
+  endtask
+
+  task automatic aimed_accesses();
+    int indices [6] = '{0, 1, 6, 11, 20, 31};
+    int accesses = 0;
+
+    // start in each of the three cycles before the look-ahead, in its cycle and in the two after it
+    foreach (indices[k]) begin
+      for (int offset = -3; offset <= 2; offset++) begin
+        aimed_access(1'b1, indices[k], indices[k] + AHEAD_OUT + offset, 1'b1, accesses % 2 == 1);
+        aimed_access(1'b1, indices[k], indices[k] + AHEAD_OUT + offset, 1'b0, accesses % 2 == 0);
+        aimed_access(1'b0, indices[k], indices[k] + AHEAD_OUT + offset, 1'b1, 1'b0);
+        accesses += 3;
+      end
+    end
+
+    // commit to a tone already written back while later tones still arrive
+    for (int index = 0; index < 4; index++) begin
+      aimed_access(1'b1, index, 20 + AHEAD_OUT, 1'b1, 1'b0);
+      aimed_access(1'b1, index, 20 + AHEAD_OUT, 1'b0, 1'b0);
+      accesses += 2;
+    end
+    freeze = 1'b0;
+    $display("[%0d] %0d aimed accesses: %0d commits held for the write-back, %0d written directly, %0d reads",
+             cycle, accesses, cov_aimed_override, cov_aimed_direct, cov_aimed_read);
+  endtask
+
   function automatic void require(input bit ok, input string what);
     check(ok, $sformatf("coverage: %s", what));
   endfunction
@@ -1125,8 +1218,10 @@ module rx_tone_lane_tb;
     require(cov_read_flight[0] > 0 && cov_read_flight[M_STATE] > 0, "reads of tones in flight");
     require(cov_table_write > 0, "table writes");
     require(cov_back_to_back > 0, "back-to-back requests");
+    require(cov_aimed_override > 0 && cov_aimed_direct > 0, "aimed commits held and written directly");
     $display("coverage: overrides coef %0d/%0d (update on/off), state keep %0d, power %0d; merge writes %0d",
              cov_override_update, cov_override_frozen, cov_override_keep, cov_override_power, cov_merge_write);
+    $display("coverage: longest host access after the lane went idle %0d cycles", idle_wait_longest);
     $display("coverage: deferred reads coef %0d state %0d power %0d; reads in flight coef %0d state %0d power %0d",
              cov_deferred[0], cov_deferred[M_STATE], cov_deferred[M_POWER],
              cov_read_flight[0], cov_read_flight[M_STATE], cov_read_flight[M_POWER]);
@@ -1162,6 +1257,9 @@ module rx_tone_lane_tb;
     read_all();
     wait_host_idle();
     $display("[%0d] initial contents checked, %0d checks so far", cycle, checks);
+
+    $display("[%0d] tone state accesses aimed at the look-ahead of their tone", cycle);
+    aimed_accesses();
 
     $display("[%0d] running %0d symbols with random host accesses", cycle, SYMBOLS);
     lane_enable = 1'b1;
