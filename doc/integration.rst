@@ -7,7 +7,9 @@ packed bits to an FEC decoder on host_clk, while software reaches it over an
 AHB-Lite slave on hclk. Your chip places four lanes, each fed by a separate
 ADC with its rx_clk. The ports and registers are given in the Gwydir-RX lane
 interface document and the function in the Gwydir-RX receive lane
-specification.
+specification. The figures below are those of the build of commit 9e41266,
+release 1.1, which is not signed off (see its release note). Release 1.0's
+figures stand in its own release note and in these notes at commit fbd857e.
 
 Outline
 -------
@@ -15,7 +17,8 @@ Outline
 The die is 281.232 x 175.770 um (49,432 um2), 1.6 times as wide as it is
 high. The core is 276.912 x 173.070 um, 641 rows of 5,128 sites, and has the
 same ratio. It was sized for 61.97% utilization at the RTL freeze and is fixed
-from then on, whatever the netlist. The core stands 2.160 um in from the west
+from then on, whatever the netlist. Release 1.1 fills 55.34% of it at the
+floorplan. The core stands 2.160 um in from the west
 and east edges of the die and 1.350 um (five rows) in from the north and
 south edges.
 
@@ -101,7 +104,7 @@ the pads in these places from the lane's lower left die corner:
      - 45
 
 The feed points are written from the final DEF by ``make bump-sources``; the
-build of commit e46957a gives the same points. Place each lane with a VDD pad centre 12.5 um east and
+builds of commits e46957a and 9e41266 give the same points. Place each lane with a VDD pad centre 12.5 um east and
 12.5 um north of its lower left corner. A lane pitch that is a multiple of
 50 um, such as 300 um, keeps all four lanes on that alignment. Any other
 alignment moves the feed points and needs a new drop run.
@@ -119,17 +122,17 @@ the rest, at the load of all four lanes.
      - Worst point
      - Left for the chip
    * - VDD
-     - 1.65% (11.5 mV)
-     - a coefficient memory of tone lane 2, at (142.8, 79.8) um
-     - 1.35% (9.5 mV)
+     - 1.64% (11.5 mV)
+     - a coefficient memory of tone lane 2, at (141.3, 79.8) um
+     - 1.36% (9.5 mV)
    * - VSS
-     - 2.14% (15.0 mV)
-     - a tone-state memory of tone lane 0, at (165.0, 16.4) um
-     - 0.86% (6.0 mV)
+     - 2.13% (14.9 mV)
+     - a tone-state memory of tone lane 0, at (163.7, 16.4) um
+     - 0.87% (6.1 mV)
 
 These figures come from the drop analysis of the whole sign-off run of
-commit e46957a, with the feed points above and the lane drawing 163.6 mW on
-the workload (about 234 mA at 0.7 V). They are estimates, because the
+commit 9e41266, with the feed points above and the lane drawing 154.6 mW on
+the workload (about 221 mA at 0.7 V). They are estimates, because the
 memories' power is the specification's. The worst points lie at memories between pads. VSS has fewer pads over the lane
 than VDD, which leaves it the smaller share for the chip.
 
@@ -153,35 +156,36 @@ rx_clk so that the three trees clock together in shift.
    * - rx_clk
      - 680 ps
      - 20 ps, 8 ps
-     - 285.9 ps; 320.6 ps to the latest sink, skew 54.1 ps
-     - 191.5 ps; 216.8 ps to the latest sink
+     - 269.4 ps; 304.0 ps to the latest sink, skew 48.1 ps
+     - 181.0 ps; 207.2 ps to the latest sink
      - nothing inside the lane (route it with its ADC bus)
    * - host_clk
      - 1 ns
      - 30 ps, 8 ps
-     - 264.6 ps
-     - 159.8 ps
+     - 260.3 ps
+     - 157.4 ps
      - the host_clk flops of the FEC decoder
    * - hclk
      - 2.5 ns
      - 75 ps, 8 ps
-     - 273.9 ps
-     - 170.0 ps
+     - 250.7 ps
+     - 151.7 ps
      - the hclk flops of the bus fabric
    * - scan_clk
      - 10 ns
      - 75 ps, 8 ps
-     - 395.9 ps, in shift
-     - 249.7 ps, in shift
+     - 379.8 ps, in shift
+     - 240.1 ps, in shift
      - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
 
 The mean latencies are those of the port budget items of the whole sign-off
-run of commit e46957a, from each clock's pin to the mean arrival at the
+run of commit 9e41266, from each clock's pin to the mean arrival at the
 registers of its ports, on extracted wires with the 5% derates. The latest
 sink and the skew of rx_clk come from the trunk report on the same build
-(see the run record "rx_clk skew with 5% OCV"): the skew is that between
+(see the run record "rx_clk skew with 5% OCV"). The skew is that between
 registers joined by a path, with path pessimism removed and without the
-uncertainty, and sign-off records 55.0 ps for it.
+uncertainty. Sign-off's own ``clock_skew_ns`` (62.5 ps) is the spread of
+scan_clk over all three trees in shift at FF, not a figure of rx_clk.
 
 rx_clk comes with the ADC data, and the ADC budget counts from the rx_clk edge
 at the lane's pin. The lane absorbs its insertion delay, so you balance
@@ -283,6 +287,12 @@ Resets. At power-up you can bring the lane up as follows:
    memories power up unknown and no reset clears them.
 5. Set the enable bit of ``LANE_CTRL``.
 
+Until a reset has passed its synchronizer, which takes two edges of its
+clock, the logic behind it keeps its power-up state. In the first edges after
+power-up the memory enables can therefore be random, and a memory may be
+read and written at one address on one edge. This leaves only memory words
+that step 4 writes anyway.
+
 The first ADC word taken after ``rx_rst_n`` rises is the one launched at the
 second rising edge of rx_clk at which ``rx_rst_n`` is high. ``fec_valid``
 rises with the first word written after the FIFO leaves reset.
@@ -337,33 +347,33 @@ outputs blocked. At-speed capture is not timed.
      - Shift (scan_clk cycles)
      - Returned
    * - 0
-     - 2,363
+     - 2,140
      - 65
      - 0
-     - 2,362
-     - inverted
-   * - 2, 5, 8, 10, 13
-     - 2,363
-     - 0
-     - 0
-     - 2,363
-     - inverted
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14
-     - 2,364
-     - 0
-     - 0
-     - 2,364
+     - 2,139
      - as driven
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 2,140
+     - 0
+     - 0
+     - 2,140
+     - as driven
+   * - 3, 7, 11
+     - 2,141
+     - 0
+     - 0
+     - 2,141
+     - inverted
    * - 15
-     - 2,364
+     - 2,141
      - 0
      - 2
-     - 2,364
-     - as driven
+     - 2,141
+     - inverted
 
 The chains are those that ``make scan-shift-routed`` traced on the routed
-layout of commit e46957a and shifted through its final netlist in the
-simulator: all 16 chains passed (``make signoff`` on that commit). The two
+layout of commit 9e41266 and shifted through its final netlist in the
+simulator: all 16 chains passed. The two
 lock-up latches of chain 15 stand where it changes clock tree.
 
 The kit's scan flops have only an inverted output, so a chain with an odd
@@ -464,5 +474,5 @@ The memories' power is the specification's, 1.1 mW for each
 ``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
 each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane, to which
 sign-off adds what their Liberty views state (99.5 mW in the memories in
-all). The lane's 163.6 mW on the workload (whole sign-off run of commit
-e46957a) and both drop figures rest on them and are estimates.
+all). The lane's 154.6 mW on the workload (whole sign-off run of commit
+9e41266) and both drop figures rest on them and are estimates.

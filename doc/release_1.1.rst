@@ -1,11 +1,16 @@
 Gwydir-RX lane release 1.1
 ==========================
 
-Release 1.1 is the receive lane ``rx_lane`` as built from commit a2a0ef7. It
-keeps the function, the outline, the pins, the grid and the bumps of release
-1.0 and recovers area. Release 1.1 is not released: its build has not had a
-whole sign-off run, and it misses three of its goals. Release 1.0 stays
-buildable from commit e46957a, and its figures stand in its release note.
+Release 1.1 is the receive lane ``rx_lane`` as built from commit 9e41266.
+Later commits add unit benches, records and documents only, and ``make``
+builds the same layout from them. The release keeps the function, the
+outline, the pins, the grid and the bumps of release 1.0 and recovers area:
+139,372 placed cells in place of 162,577. Release 1.1 is not released and
+not signed off. Its whole sign-off run failed one check, the gate-level
+simulation of the synthesized netlist from one random power-up start, and
+two of its own targets stay missed after three attempts each. Release 1.0
+stays buildable from commit e46957a, and its figures stand in its release
+note.
 
 What changed from 1.0
 ---------------------
@@ -18,16 +23,42 @@ What changed from 1.0
   has no flops.
 * Multipliers hold their partial products inverted, and the error power has
   a squarer in place of two general multipliers.
-* Synthesis may map the half adder and the inverting majority.
+* Synthesis may map the half adder and the inverting majority, and runs at
+  high effort.
 * The equalizer sends each tone's index and page to the slicer five cycles
   ahead of z, so the adaptation loop is five cycles shorter (14 cycles from
   read to write-back in place of 19). The specification's loop tables and
   host windows follow, and the design review has the rows of the change's own
   review. Port values are the same for host writes in quiet windows and for
   resets that cut no symbol.
+* The clock tree stage repairs hold to 0 ps (5 ps at the memories) in place
+  of 5 ps (15 ps), since the ECO repairs every miss on sign-off's extraction.
+* The ECO stage swaps the scan enable's leaf buffers to SLVT, because one
+  leaf of 78 enable pins reached 326 ps of slew at SS against 320 ps on
+  sign-off's extraction.
+* Unit benches of the butterfly and the squarer, and a tone lane case of host
+  accesses around a look-ahead, catch three mutants that the lane bench does
+  not reach (``make unit-mutants``).
 
 The run record "Area recovery" gives each change's share, its cause and what
 did not work.
+
+Sign-off
+--------
+
+``make gds`` rebuilt commit 9e41266 from an empty build folder, and
+``signoff run signoff/rx_lane.toml -j 4 --record`` on that build ended after
+3,931 s::
+
+    SIGNOFF FAIL rx_lane (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run record "Whole sign-off run of the 1.1 build" gives the failure and
+the figures. No run with the release bars was made, because ``tb/pending``
+holds open rows. On the same build the project's own checks passed:
+``make check-route``, ``check-floorplan``, ``scan-shift-routed``,
+``reset-check``, ``equivalence``, ``check-fails``, ``mutant-proofs``,
+``unit-mutants``, ``hold-classes``, ``area-classes``, ``trunk-report``,
+``views`` and ``views-check-fails``.
 
 Figures of the build
 --------------------
@@ -37,50 +68,75 @@ Figures of the build
 
    * - Figure
      - 1.0 (e46957a)
-     - 1.1 (a2a0ef7)
+     - 1.1 (9e41266)
    * - cells at synthesis
      - 153,070
-     - 135,630
+     - 130,942
    * - inverters at synthesis
      - 28,599
-     - 23,709
+     - 22,965
    * - flops
      - 37,866
      - 34,292
-   * - cells after the ECO
+   * - placed and routed cells
      - 162,577
-     - 146,293
+     - 139,372
+   * - hold cells after routing
+     - 2,682
+     - 2,356
    * - utilization at the floorplan
      - 61.97%
-     - 56.11%
-   * - worst setup at SS after routing
-     - +16.1 ps (sign-off)
-     - +17.0 ps (router's extraction)
-   * - worst hold at FF after routing
-     - +4.1 ps (sign-off)
-     - +2.3 ps before the ECO (router's extraction)
+     - 55.34%
+   * - worst setup, func at SS
+     - +16.1 ps
+     - +14.8 ps
+   * - worst hold at FF, both modes
+     - +4.1 ps
+     - +3.3 ps
+   * - power on the workload
+     - 163.6 mW
+     - 154.6 mW
+   * - static drop, VDD and VSS
+     - 1.65%, 2.14%
+     - 1.64%, 2.13%
+   * - rx_clk insertion and skew at SS
+     - 320.6 ps, 54.1 ps
+     - 304.0 ps, 48.1 ps
+   * - SLVT share
+     - 0.94%
+     - 1.09%
 
-Sign-off's lock, design, bench, coverage and mutant checks passed on the RTL
-of a2a0ef7 (``signoff run --only lock,design,bench,coverage,mutants``, 626 s):
-eleven bench runs, coverage above its bars, and five survivors (6, 16, 26, 104
-and 105) within both mutant bars. Survivor 16 holds bit 7 of a squarer's
-middle stage at 0, which the bench's error power checks do not reach, and
-survivor 105 inverts a slicer's compare of the look-ahead index with a host
-address.
+The 1.1 figures come from the sign-off run above, except the inverters,
+hold cells and utilization (``make area-classes``, ``make hold-classes``,
+``make check-floorplan``) and the clock figures (``make trunk-report``), all
+on the same build. The freed area lowered the utilization but bought no
+setup margin, because the worst paths are the transform's first products,
+whose depth is set by their logic.
+
+``make views`` built every hand-off view from this layout and read each one
+back. Each timing model came within 0.47 ps of the lane's flat timing at SS
+and 0.24 ps at FF.
 
 Known limits
 ------------
 
-* No whole sign-off run was made on the build of a2a0ef7, so its timing,
-  power, drop, DRC, LVS and equivalence are not signed off, and the freed
-  area's gain in timing margin is measured only by the router's extraction.
-* The cells after the ECO are 146,293, just over the goal of 146,000.
-  Timing repair after the clock tree added about 3,400 cells, more than in
-  release 1.0, on the factor look-up paths of transform stages 3 and 4.
-* The inverters at synthesis are 23,709 against 16,000. Sign-off's register
-  check follows neither registers that hold their complement nor merged ones,
-  so only inversions written into the RTL can go.
-* Hold cells are 2,420 against 2,000, most of them at memory
-  inputs.
+* Sign-off's gate-level simulation fails on the synthesized netlist from
+  random start 3 (2 of 10 random starts fail, none of 10 on the final
+  netlist). The lane's reset acts on the third rx_clk edge, after its two-flop
+  synchronizer, and the locked bench's memory models arm their check of a
+  read and write of one address on the first edge with both ports idle. The
+  reset scheme is that of release 1.0.
+* Inverters at synthesis are 22,965 against 16,000. Sign-off's register
+  check follows neither registers that hold their complement nor merged
+  ones, so only inversions written into the RTL could go.
+* Hold cells are 2,356 against 2,000. 1,158 stand at memory inputs, whose
+  50 ps of hold exceed a flop's clock-to-output at FF by about one hold cell,
+  and 426 on scan hops within a region.
+* Five mutants (6, 16, 26, 104 and 105) survive sign-off's mutant check
+  within its bars. The unit benches catch 6, 16 and 105, and 26 and 104 are
+  proved equal to the original for their unit only.
 * The memories' timing rests on typical-only views and their power on the
-  specification's figures, so figures through a memory are estimates.
+  specification's figures, so every timing figure through a memory, the
+  power and the static drop are estimates.
+* DRC ran on the 105 windows that the deck drew, not on the whole die, and
+  LVS traced metal to cell pins, since the kit has no device-level deck.

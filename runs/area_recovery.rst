@@ -401,3 +401,16 @@ flop's clock-to-output at FF, although their clock pins already come 8 to 18
 ps before their regions' means at SS (trunk report of the routed build). The
 rx_clk skew on that build is 48.1 ps at SS with 5% OCV and path pessimism
 removed (54.1 ps in release 1.0), and the insertion at most 304.0 ps.
+
+Build of the release candidate
+------------------------------
+
+Commit 91f909c adds one ECO step after this count: the scan enable's leaf
+buffers become SLVT, because sign-off's extraction gave one leaf of 78
+enable pins 326.3 ps of slew at SS against 320 ps. The swap changes no cell
+count. ``make area-classes`` and ``make hold-classes`` on the clean build of
+commit 9e41266 give the same figures as the tables above (130,942 cells and
+22,965 inverters at synthesis, 139,372 cells and 2,356 hold cells after the
+ECO). The whole sign-off run of that build measured 154.6 mW on the workload
+against 163.6 mW for release 1.0 (see the run record "Whole sign-off run of
+the 1.1 build").

@@ -30,3 +30,7 @@ hold_and_tree,rx_lane,route,2,6.6,0.0,4.5,0,0,,,,estimate (typical view +10%),"b
 signoff_closure,rx_lane,signoff,2,16.1,0.0,4.1,0,0,27673,65.02,162577,estimate (typical view +10%),"whole sign-off run of a clean build of e46957a with --record: SIGNOFF PASS, 28 passed; ECO on sign-off's extraction with region balance; clock_skew_ns 0.055; power 163.6 mW; drop VDD 1.65% VSS 2.14% at the bumps; 2682 hold cells"
 ci_705db12,rx_lane,ci,2,,,,0,0,,,,,".ci/run on a clean clone of 705db12 with an empty HOME: passed in 2849 s, with a whole sign-off run on the machine at the same time; unit benches incl. FIFO resets (4 seeds x 216 cases, 0 errors), check-fails 19 of 19, equivalence PASS"
 signoff_release,rx_lane,signoff,2,16.1,0.0,4.1,0,0,27673,65.02,162577,estimate (typical view +10%),"signoff run --release on the clean build of e46957a: SIGNOFF PASS, 29 passed, record 18 of 18 within 2% of runs/signoff.csv"
+area_a2a0ef7,rx_lane,eco,2,21.6,0.0,3.2,0,0,,56.11,146293,estimate (typical view +10%),"build of a2a0ef7 (1.1 RTL with the shorter tone loop): 135630 cells and 23709 inverters at synthesis; 2420 hold cells; slack of func after the ECO on sign-off's extraction (make check-route)"
+area_34e10eb,rx_lane,eco,2,14.7,0.0,3.3,0,0,,55.34,139372,estimate (typical view +10%),"build of 34e10eb: synthesis at high effort, 130942 cells and 22965 inverters; tree hold margin 0 ps (5 ps at memories); 2356 hold cells, 1158 at memory inputs; slack by make check-route"
+signoff_34e10eb,rx_lane,signoff,2,14.8,0.0,3.3,0,,24403,,139372,estimate (typical view +10%),"whole sign-off run of the build of 34e10eb with --record, stopped by the end of the session after electrical failed: 78 scan enable pins of one leaf at 326.3 ps of slew against 320 ps at SS; fixed by the ECO's SLVT swap of the enable leaf buffers (91f909c)"
+signoff_1_1,rx_lane,signoff,2,14.8,0.0,3.3,0,0,24403,58.19,139372,estimate (typical view +10%),"whole sign-off run of a clean build of 9e41266 with --record: SIGNOFF FAIL, 27 passed, gatesim failed on the synthesized netlist from random start 3 (a memory read and written at one address before the reset acts); power 154.6 mW; drop VDD 1.64% VSS 2.13% at the bumps; 2356 hold cells; rx_clk insertion 304.0 ps and skew 48.1 ps at SS (trunk report)"
