@@ -83,7 +83,7 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 # Clock tree with the rx_clk trunk, and repair at both corners
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/clocks.tcl flow/report_corners.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/scan_reorder.tcl flow/clocks.tcl flow/report_corners.tcl $(SETTINGS) $(SDC) FORCE
 	$(call stamp,CTS_ARGS=$(CTS_ARGS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp

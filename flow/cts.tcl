@@ -419,6 +419,9 @@ foreach root {rx_clk host_clk hclk} {
 }
 puts "cts: $tree_cells cells of the clock trees kept from repair"
 
+# Order the scan chains leaf by leaf, now that the leaves are known
+source flow/scan_reorder.tcl
+
 # Time the ports against the built tree: the constraints take the mean arrival of each clock
 set ::clock_tree_built 1
 read_sdc constraints/rx_lane_func.sdc
