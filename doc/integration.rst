@@ -7,7 +7,7 @@ packed bits to an FEC decoder on host_clk, while software reaches it over an
 AHB-Lite slave on hclk. Your chip places four lanes, each fed by a separate
 ADC with its rx_clk. The ports and registers are given in the Gwydir-RX lane
 interface document and the function in the Gwydir-RX receive lane
-specification. The figures below are those of the build of commit 9e41266,
+specification. The figures below are those of the build of commit 8f07586,
 release 1.1, which is not signed off (see its release note). Release 1.0's
 figures stand in its own release note and in these notes at commit fbd857e.
 
@@ -104,7 +104,7 @@ the pads in these places from the lane's lower left die corner:
      - 45
 
 The feed points are written from the final DEF by ``make bump-sources``; the
-builds of commits e46957a and 9e41266 give the same points. Place each lane with a VDD pad centre 12.5 um east and
+builds of commits e46957a, 9e41266 and 8f07586 give the same points. Place each lane with a VDD pad centre 12.5 um east and
 12.5 um north of its lower left corner. A lane pitch that is a multiple of
 50 um, such as 300 um, keeps all four lanes on that alignment. Any other
 alignment moves the feed points and needs a new drop run.
@@ -126,12 +126,12 @@ the rest, at the load of all four lanes.
      - a coefficient memory of tone lane 2, at (141.3, 79.8) um
      - 1.36% (9.5 mV)
    * - VSS
-     - 2.13% (14.9 mV)
+     - 2.12% (14.9 mV)
      - a tone-state memory of tone lane 0, at (163.7, 16.4) um
-     - 0.87% (6.1 mV)
+     - 0.88% (6.1 mV)
 
 These figures come from the drop analysis of the whole sign-off run of
-commit 9e41266, with the feed points above and the lane drawing 154.6 mW on
+commit 8f07586, with the feed points above and the lane drawing 154.5 mW on
 the workload (about 221 mA at 0.7 V). They are estimates, because the
 memories' power is the specification's. The worst points lie at memories between pads. VSS has fewer pads over the lane
 than VDD, which leaves it the smaller share for the chip.
@@ -156,30 +156,30 @@ rx_clk so that the three trees clock together in shift.
    * - rx_clk
      - 680 ps
      - 20 ps, 8 ps
-     - 269.4 ps; 304.0 ps to the latest sink, skew 48.1 ps
-     - 181.0 ps; 207.2 ps to the latest sink
+     - 270.3 ps; 304.9 ps to the latest sink, skew 48.6 ps
+     - 181.9 ps; 208.0 ps to the latest sink
      - nothing inside the lane (route it with its ADC bus)
    * - host_clk
      - 1 ns
      - 30 ps, 8 ps
-     - 260.3 ps
-     - 157.4 ps
+     - 260.0 ps
+     - 157.3 ps
      - the host_clk flops of the FEC decoder
    * - hclk
      - 2.5 ns
      - 75 ps, 8 ps
-     - 250.7 ps
-     - 151.7 ps
+     - 252.7 ps
+     - 152.7 ps
      - the hclk flops of the bus fabric
    * - scan_clk
      - 10 ns
      - 75 ps, 8 ps
-     - 379.8 ps, in shift
-     - 240.1 ps, in shift
+     - 385.7 ps, in shift
+     - 243.1 ps, in shift
      - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
 
 The mean latencies are those of the port budget items of the whole sign-off
-run of commit 9e41266, from each clock's pin to the mean arrival at the
+run of commit 8f07586, from each clock's pin to the mean arrival at the
 registers of its ports, on extracted wires with the 5% derates. The latest
 sink and the skew of rx_clk come from the trunk report on the same build
 (see the run record "rx_clk skew with 5% OCV"). The skew is that between
@@ -372,7 +372,7 @@ outputs blocked. At-speed capture is not timed.
      - inverted
 
 The chains are those that ``make scan-shift-routed`` traced on the routed
-layout of commit 9e41266 and shifted through its final netlist in the
+layout of commit 8f07586 and shifted through its final netlist in the
 simulator: all 16 chains passed. The two
 lock-up latches of chain 15 stand where it changes clock tree.
 
@@ -474,5 +474,5 @@ The memories' power is the specification's, 1.1 mW for each
 ``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
 each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane, to which
 sign-off adds what their Liberty views state (99.5 mW in the memories in
-all). The lane's 154.6 mW on the workload (whole sign-off run of commit
-9e41266) and both drop figures rest on them and are estimates.
+all). The lane's 154.5 mW on the workload (whole sign-off run of commit
+8f07586) and both drop figures rest on them and are estimates.

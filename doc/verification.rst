@@ -247,8 +247,8 @@ On the RTL of release 1.1 (commit a2a0ef7) sign-off's mutant check drew
 other mutants where the text changed, and left five survivors within both
 bars (``signoff run --only lock,design,bench,coverage,mutants``). Survivors
 26 and 104 are mutants 25 and 105 below, drawn again under new numbers, and
-their unit proofs still pass. The whole sign-off run of commit 9e41266
-left the same five. The other three are weaknesses of the bench,
+their unit proofs still pass. The whole sign-off runs of commits 9e41266
+and 8f07586 left the same five. The other three are weaknesses of the bench,
 not proved harmless. Unit benches now fail on each of them, but sign-off's
 mutant check runs only the lane bench, which does not reach them, so it
 still counts all three as survivors.

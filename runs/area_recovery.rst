@@ -405,12 +405,35 @@ removed (54.1 ps in release 1.0), and the insertion at most 304.0 ps.
 Build of the release candidate
 ------------------------------
 
-Commit 91f909c adds one ECO step after this count: the scan enable's leaf
-buffers become SLVT, because sign-off's extraction gave one leaf of 78
-enable pins 326.3 ps of slew at SS against 320 ps. The swap changes no cell
-count. ``make area-classes`` and ``make hold-classes`` on the clean build of
-commit 9e41266 give the same figures as the tables above (130,942 cells and
-22,965 inverters at synthesis, 139,372 cells and 2,356 hold cells after the
-ECO). The whole sign-off run of that build measured 154.6 mW on the workload
-against 163.6 mW for release 1.0 (see the run record "Whole sign-off run of
-the 1.1 build").
+Two layout steps follow this count. Commit 91f909c makes the scan enable's
+leaf buffers SLVT in the ECO, because sign-off's extraction gave one leaf of
+78 enable pins 326.3 ps of slew at SS against 320 ps. Commit 8f07586 orders
+each scan run leaf by leaf after the tree is built (run record "Hold
+buffers"). The netlist at synthesis is the same. ``make gds`` at 8f07586
+redid the stages from the tree on over the clean build of 9e41266, whose
+earlier stages have the same inputs. ``make area-classes`` on that build gives 130,942 cells and 22,965 inverters at synthesis,
+as above, and ``make hold-classes`` gives 2,142 hold cells after the ECO in
+place of 2,356.
+
+Hold cells took three attempts, none of which reached 2,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Hold cells after the ECO
+     - Cause addressed
+   * - tree stage repairs hold to 0 ps (5 ps at the memories), commit 34e10eb
+     - 2,356
+     - margin padded at the tree that the ECO would have repaired anyway
+   * - memory clock pins one stage earlier, on the RTL of release 1.0
+     - 2,545 after the tree against 2,556 (not routed)
+     - memories clocked no earlier than their launching flops
+   * - scan runs ordered by leaf, commit 8f07586
+     - 2,142
+     - scan hops between two leaves of one region
+
+What is left is memory write data (993 cells), whose 50 ps of hold exceed a
+flop's clock-to-output at FF by about one hold cell, and hold between regions
+(397), where the slicer and equalizer trees come about 18 ps later than the
+input and FFT trees at FF.

@@ -214,3 +214,77 @@ that drop was not traced. On this build the memories' clock pins come 8 to
 18 ps before their regions' means at SS. A trial that hung each group of memories on one buffer a stage
 above its leaf left the count after the tree unchanged (run record "Area
 recovery").
+
+Scan runs ordered by leaf: build of 8f07586
+-------------------------------------------
+
+On the build of 9e41266 every one of the 426 hold cells on scan hops within
+a region sat between two flops on different leaves of the tree. The chains
+are stitched by location before the tree exists, so 8,767 hops joined two
+leaves, and the skew between leaves of one region (up to about 20 ps at FF)
+then asked for a hold cell on some of them. The clock tree stage now orders
+each run of a chain that stays in one region and on one edge leaf after
+leaf, nearest first, keeping the run's flops, its entry and its exit, so the
+chains keep their lengths, lock-up latches and ends. That left 1,415 hops
+between leaves and removed 28 repair buffers and inverters that only served
+old hops. ``make hold-classes`` on the build of 8f07586 (its stages from
+the tree on, over the clean build of 9e41266):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Class
+     - after the tree
+     - after routing
+     - after the func ECO
+     - after the shift ECO
+   * - memory inputs, write data
+     - 993
+     - 993
+     - 993
+     - 993
+   * - memory inputs, addresses and enables
+     - 254
+     - 254
+     - 254
+     - 254
+   * - scan shift within a region
+     - 46
+     - 46
+     - 46
+     - 46
+   * - functional, flop to flop between regions
+     - 245
+     - 252
+     - 313
+     - 397
+   * - functional, flop to flop within a region
+     - 337
+     - 337
+     - 337
+     - 337
+   * - other (logic, between clocks, ports, scan between regions)
+     - 93
+     - 93
+     - 95
+     - 115
+   * - total
+     - 1,968
+     - 1,975
+     - 2,038
+     - 2,142
+
+The hold cells fell by 214. The scan class fell by 380, but a hold cell
+that sits on a flop's output before it branches counts in the class of its
+first load, so 143 cells that the scan hops shared with memory inputs and
+functional loads now show in those classes. ``make scan-shift-routed``
+traced the 16 chains of 2,140 or 2,141 flops on this layout and shifted
+through all of them.
+
+The total stays over 2,000. Most of what the ECO adds (144 of 174) is hold
+between regions: the tree stage and the ECO balance the region means with
+pads, but the slicer and equalizer trees stay about 18 ps later than
+the input and FFT trees at FF (ECO log: input 184.3, FFT 191.2, equalizer
+198.5, slicer 202.6 ps), so paths from the transform into the tone lanes
+need delay at FF. A faster slicer and equalizer tree would be the next step.

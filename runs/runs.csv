@@ -34,3 +34,5 @@ area_a2a0ef7,rx_lane,eco,2,21.6,0.0,3.2,0,0,,56.11,146293,estimate (typical view
 area_34e10eb,rx_lane,eco,2,14.7,0.0,3.3,0,0,,55.34,139372,estimate (typical view +10%),"build of 34e10eb: synthesis at high effort, 130942 cells and 22965 inverters; tree hold margin 0 ps (5 ps at memories); 2356 hold cells, 1158 at memory inputs; slack by make check-route"
 signoff_34e10eb,rx_lane,signoff,2,14.8,0.0,3.3,0,,24403,,139372,estimate (typical view +10%),"whole sign-off run of the build of 34e10eb with --record, stopped by the end of the session after electrical failed: 78 scan enable pins of one leaf at 326.3 ps of slew against 320 ps at SS; fixed by the ECO's SLVT swap of the enable leaf buffers (91f909c)"
 signoff_1_1,rx_lane,signoff,2,14.8,0.0,3.3,0,0,24403,58.19,139372,estimate (typical view +10%),"whole sign-off run of a clean build of 9e41266 with --record: SIGNOFF FAIL, 27 passed, gatesim failed on the synthesized netlist from random start 3 (a memory read and written at one address before the reset acts); power 154.6 mW; drop VDD 1.64% VSS 2.13% at the bumps; 2356 hold cells; rx_clk insertion 304.0 ps and skew 48.1 ps at SS (trunk report)"
+scan_by_leaf,rx_lane,eco,2,16.1,0.0,3.2,0,0,,55.34,139118,estimate (typical view +10%),"build of 8f07586: scan runs ordered by clock leaf after the tree, hops between leaves 8767 to 1415; hold cells 1968 after the tree and 2142 after the ECO (2356 before); slack by make check-route"
+signoff_8f07586,rx_lane,signoff,2,16.3,0.0,3.3,0,0,24378,58.13,139118,estimate (typical view +10%),"whole sign-off run of the build of 8f07586 with --record: SIGNOFF OPEN, 27 passed, gatesim open (synthesized netlist from random start 3); power 154.5 mW; drop VDD 1.64% VSS 2.12%; rx_clk insertion 304.9 ps and skew 48.6 ps at SS (trunk report)"
