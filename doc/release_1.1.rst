@@ -54,7 +54,8 @@ Sign-off
 the gate-level simulation of the synthesized netlist from one random start.
 With that failure listed in ``tb/pending``, ``make gds`` at 8f07586 redid the
 stages from the clock tree on over that build, and the same run on the result
-ended after 3,850 s::
+ended after 3,850 s (a clean rebuild of the flow in continuous integration
+gave the same cells, hold cells and slack)::
 
     SIGNOFF OPEN rx_lane (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

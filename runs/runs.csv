@@ -36,3 +36,4 @@ signoff_34e10eb,rx_lane,signoff,2,14.8,0.0,3.3,0,,24403,,139372,estimate (typica
 signoff_1_1,rx_lane,signoff,2,14.8,0.0,3.3,0,0,24403,58.19,139372,estimate (typical view +10%),"whole sign-off run of a clean build of 9e41266 with --record: SIGNOFF FAIL, 27 passed, gatesim failed on the synthesized netlist from random start 3 (a memory read and written at one address before the reset acts); power 154.6 mW; drop VDD 1.64% VSS 2.13% at the bumps; 2356 hold cells; rx_clk insertion 304.0 ps and skew 48.1 ps at SS (trunk report)"
 scan_by_leaf,rx_lane,eco,2,16.1,0.0,3.2,0,0,,55.34,139118,estimate (typical view +10%),"build of 8f07586: scan runs ordered by clock leaf after the tree, hops between leaves 8767 to 1415; hold cells 1968 after the tree and 2142 after the ECO (2356 before); slack by make check-route"
 signoff_8f07586,rx_lane,signoff,2,16.3,0.0,3.3,0,0,24378,58.13,139118,estimate (typical view +10%),"whole sign-off run of the build of 8f07586 with --record: SIGNOFF OPEN, 27 passed, gatesim open (synthesized netlist from random start 3); power 154.5 mW; drop VDD 1.64% VSS 2.12%; rx_clk insertion 304.9 ps and skew 48.6 ps at SS (trunk report)"
+ci_657ea69,rx_lane,ci,2,16.1,0.0,3.2,0,0,,,139118,estimate (typical view +10%),".ci/run on a clean clone of 657ea69 with HOME unset: passed in 1937 s; the clean flow gave the layout of the 8f07586 build (139118 cells, 2142 hold cells, hops between leaves 8767 to 1415); check-fails 19 of 19, equivalence PASS, 16 chains shifted"
