@@ -78,6 +78,26 @@ def model_copies(platform, out):
     return files
 
 
+def macro_stand_ins(macro_dir, out):
+    """Memories with the models' ports and constant read data. Shifting never reads them, and the
+    models' read and write check would judge enables that carry shift data."""
+    out.mkdir(parents=True, exist_ok=True)
+    files = []
+    for path in sorted(pathlib.Path(macro_dir).glob("*.sv")):
+        text = path.read_text()
+        header = re.search(r"^module\s+(\w+)\s*\((.*?)\);", text, re.S | re.M)
+        if not header:
+            sys.exit(f"scan_shift: no module header in {path}")
+        outputs = re.findall(r"output\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header.group(2))
+        if not outputs:
+            sys.exit(f"scan_shift: no output in {path}")
+        body = "".join(f"  assign {name} = '0;\n" for name in outputs)
+        target = out / path.name
+        target.write_text(f"module {header.group(1)} ({header.group(2)});\n{body}endmodule\n")
+        files.append(target)
+    return files
+
+
 def prepare(args):
     chains = read_chains(args.chains)
     longest = max(sum(1 for stage in stages if stage[0] == "flop") for stages in chains.values())
@@ -109,7 +129,7 @@ def prepare(args):
             stimulus.write(f"{word:04x}\n")
 
     models = model_copies(args.platform, out / "models")
-    macros = sorted(pathlib.Path(args.macros).glob("*.sv"))
+    macros = macro_stand_ins(args.macros, out / "macros")
     bench = pathlib.Path(__file__).resolve().parent / "scan_shift_tb.sv"
     with open(out / "files.f", "w") as files:
         for path in models + macros + [pathlib.Path(args.netlist), bench]:

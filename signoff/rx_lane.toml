@@ -96,3 +96,12 @@ max = 47925.4
 [[goal]]
 figure = "placed_cells"
 max = 146000
+
+# the memory models' read and write check, once armed and never skipped
+[[fault]]
+patch = "tests/cases/fault_power_same_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_power_never_idle.patch"
+fails = "bench"

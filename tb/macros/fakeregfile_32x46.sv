@@ -19,16 +19,33 @@ module fakeregfile_32x46 (
     end
   end
 
-  // Arm the check on the first edge with both ports idle, because until reset acts the enables hold power-up values
-  logic armed;
+  // Arm the check after 16 read-clock edges in a row with both ports idle. Until reset has acted, the
+  // enables hold power-up values for up to 4 edges, and the shortest reset leaves at least 36 idle edges.
+  localparam int ARM_EDGES = 16;
+
+  logic       armed;
+  logic [4:0] idle_edges;
 
   initial begin
     armed = 1'b0;
+    idle_edges = '0;
   end
 
   always @(posedge rclk) begin
     if (!ren_in && !wen_in) begin
-      armed <= 1'b1;
+      idle_edges <= (idle_edges == 5'(ARM_EDGES)) ? idle_edges : idle_edges + 5'd1;
+      if (idle_edges == 5'(ARM_EDGES - 1)) begin
+        armed <= 1'b1;
+      end
+    end else begin
+      idle_edges <= '0;
+    end
+  end
+
+  // fail a run in which the check never armed
+  final begin
+    if (!armed) begin
+      $error("%m: read and write check never armed");
     end
   end
 
