@@ -72,7 +72,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 # Timing-driven placement with scan stitching
 place: $(BUILD)/placed.odb
 
-$(BUILD)/place.stamp: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/place.stamp: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl $(SETTINGS) $(SDC) FORCE
 	$(call stamp)
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
@@ -137,20 +137,25 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 trunk-report: $(BUILD)/eco.odb
 	TRUNK_DB=$(BUILD)/eco.odb $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl 2>&1 | tee $(BUILD)/trunk_report.log
 
-# Hold cells by class after each stage that adds them
+# Hold cells by class after each stage that adds them, and the ceiling of the specification's release 1.2
+# on the last
+HOLD_MAX ?= 2200
 .PHONY: hold-classes
 hold-classes: $(BUILD)/eco.odb
 	@for stage in cts routed eco_func eco; do \
-	  HOLD_DB=$(BUILD)/$$stage.odb $(PNR) $(PNR_FLAGS) scripts/hold_classes.tcl > $(BUILD)/hold_classes_$$stage.log 2>&1 \
+	  ceiling=""; \
+	  if [[ $$stage == eco ]]; then ceiling="HOLD_MAX=$(HOLD_MAX)"; fi; \
+	  env $$ceiling HOLD_DB=$(BUILD)/$$stage.odb $(PNR) $(PNR_FLAGS) scripts/hold_classes.tcl > $(BUILD)/hold_classes_$$stage.log 2>&1 \
 	    || { grep -E '^hold_classes|rror' $(BUILD)/hold_classes_$$stage.log; exit 1; }; \
 	  grep '^hold_classes' $(BUILD)/hold_classes_$$stage.log; \
 	done
 
-# Cells by class and unit in the synthesized and the routed netlists
+# Cells by class and unit in the synthesized and the routed netlists, and the inverter ceiling at synthesis
+MAX_INVERTERS ?= 22965
 .PHONY: area-classes area-classes-fails
 area-classes: $(BUILD)/synth.v $(BUILD)/final.v
 	python3 scripts/area_classes.py --netlist "synthesized=$(BUILD)/synth.v" --netlist "routed=$(BUILD)/final.v" \
-	  --out $(BUILD)/area_classes.txt
+	  --max-inverters synthesized=$(MAX_INVERTERS) --out $(BUILD)/area_classes.txt
 
 # The class count on its bad inputs
 area-classes-fails:

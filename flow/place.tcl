@@ -194,6 +194,9 @@ foreach gate [$block getInsts] {
         [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [plain_name $register]]
 }
 
+# Fix the spare cell clusters, after the chains so that no spare flop joins one
+source flow/spares.tcl
+
 # Buffer every port but the clocks, so that no port meets logic or a flop directly
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

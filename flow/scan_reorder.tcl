@@ -35,7 +35,7 @@ proc reorder_next {net} {
             if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} { return [list flop $iterm] }
             if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} { return [list latch $iterm] }
             if {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} { return [list end $iterm] }
-            if {[regexp {^(BUF|HB|INV)} $master]} { lappend queue [[$inst findITerm Y] getNet] }
+            if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} { lappend queue [[$inst findITerm Y] getNet] }
         }
     }
     return ""

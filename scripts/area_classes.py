@@ -227,7 +227,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", required=True, help="TITLE=NETLIST, repeated")
     parser.add_argument("--out", required=True, help="table of every netlist")
+    parser.add_argument("--max-inverters", action="append", default=[], help="TITLE=COUNT, a ceiling on inverters")
     args = parser.parse_args()
+    ceilings = {}
+    for item in args.max_inverters:
+        title, _, count = item.partition("=")
+        if not count.isdigit():
+            sys.exit(f"area_classes: FAIL, give --max-inverters as TITLE=COUNT, not {item}")
+        ceilings[title] = int(count)
+    over = []
 
     with open(args.out, "w") as handle:
         for item in args.netlist:
@@ -241,7 +249,20 @@ def main():
                 print(f"area_classes: FAIL {error}")
                 sys.exit(1)
             write_table(counts, title, sys.stdout)
-            write_table(counts, title, handle)
+            total = write_table(counts, title, handle)
+            inverters = total["inv_flop"] + total["inv_adder"] + total["inv_logic"]
+            if title in ceilings:
+                ceiling = ceilings.pop(title)
+                verdict = "over" if inverters > ceiling else "within"
+                print(f"area_classes: {title}: {inverters} inverters, {verdict} the ceiling of {ceiling}")
+                if inverters > ceiling:
+                    over.append(title)
+    if ceilings:
+        print(f"area_classes: FAIL no netlist titled {', '.join(ceilings)} for its ceiling")
+        sys.exit(1)
+    if over:
+        print(f"area_classes: FAIL inverters over the ceiling in {', '.join(over)}")
+        sys.exit(1)
     print(f"area_classes: PASS, written to {args.out}")
 
 

@@ -187,7 +187,7 @@ if {$stage in {placed routed}} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} { return [list flop $inst [[$inst findITerm QN] getNet]] }
             if {[string match DLL* $master] && $pin eq "D"} { return [list latch $inst [[$inst findITerm Q] getNet]] }
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
                 set found [next_stage [[$inst findITerm Y] getNet]]
                 if {$found ne ""} { return $found }
             }
@@ -232,16 +232,92 @@ if {$stage in {placed routed}} {
     }
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
     }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops are on chains" }
+    if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops, spares aside, are on chains" }
     if {$shortest == 0 || $longest > 1.05 * $shortest} {
         fail "chains of $shortest to $longest flops"
     } else {
         pass "16 chains of $shortest to $longest flops hold all $scan_flops scan flops"
     }
+}
+
+# Spare cells: whole clusters in every region, fixed, clear of the macros and the rx_clk trunk, inputs tied
+if {$stage in {placed routed}} {
+    set cluster_masters {
+        nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2
+        aoi22_0 AOI22x1 oai22_0 OAI22x1 xor2_0 XOR2x1 ao22_0 AO22x1 flop_0 SDFHx1 tie TIELOx1
+    }
+    set regions {input fft equalizer slicer control host ahb}
+    set margin [expr {round(4.0 * $dbu)}]
+    set keepouts {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set pin_box [[$block findBTerm rx_clk] getBBox]
+    set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    lappend keepouts [list [expr {$trunk_x - $margin}] [expr {$trunk_y - $margin}] [expr {$trunk_x + $margin}] [$core yMax]]
+    lappend keepouts [list [$core xMin] [expr {$trunk_y - $margin}] [$core xMax] [expr {$trunk_y + $margin}]]
+
+    set placed 0
+    set clusters [dict create]
+    set bad 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        incr placed
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {![regexp {^spare_([a-z]+)_(\d+)_(\w+)$} $name -> region index suffix] || $region ni $regions} {
+            fail "spare cell $name has no region in its name"
+            incr bad
+            continue
+        }
+        dict lappend clusters "$region $index" $suffix
+        set expected [expr {[dict exists $cluster_masters $suffix] ? [dict get $cluster_masters $suffix] : ""}]
+        if {![string match "${expected}_*" [$master getName]] || $expected eq ""} { fail "$name is a [$master getName]"; incr bad }
+        if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is not fixed"; incr bad }
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { fail "$name lies in a keep-out"; incr bad; break }
+        }
+        set low "spare_${region}_${index}_low"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$suffix eq "tie" ? ($net eq "NULL" || [$net getName] ne $low) : $net ne "NULL"} { fail "$name output $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"; incr bad }
+            } elseif {$pin eq "CLK"} {
+                if {$net eq "NULL" || [llength [$net getITerms]] < 2} { fail "$name has no clock"; incr bad }
+            } elseif {$net eq "NULL" || [$net getName] ne $low} {
+                fail "$name input $pin is not on $low"
+                incr bad
+            }
+        }
+    }
+    set total 0
+    set counts {}
+    foreach region $regions {
+        set count 0
+        dict for {key suffixes} $clusters {
+            lassign $key cluster_region
+            if {$cluster_region ne $region} continue
+            incr count
+            incr total [llength $suffixes]
+            if {[lsort $suffixes] ne [lsort [dict keys $cluster_masters]]} { fail "cluster $key holds [lsort $suffixes]"; incr bad }
+        }
+        if {$count == 0} { fail "no spare cluster in region $region"; incr bad }
+        lappend counts "$region $count"
+    }
+    set share [expr {100.0 * $total / $placed}]
+    if {$share < 1.0 || $share > 2.0} { fail [format "%d spare cells are %.2f%% of %d placed cells" $total $share $placed]; incr bad }
+    if {!$bad} { pass [format "%d spare cells in %d clusters, %.2f%% of %d placed cells; clusters by region: %s" $total [dict size $clusters] $share $placed [join $counts ", "]] }
 }
 
 # Constraints of the mode: no query that finds nothing, no exception without a path

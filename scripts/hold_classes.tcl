@@ -122,3 +122,10 @@ if {$total == 0} {
     puts "hold_classes: FAIL no hold cells found, which a layout of this size cannot have"
     exit 1
 }
+if {[info exists ::env(HOLD_MAX)]} {
+    if {$total > $::env(HOLD_MAX)} {
+        puts "hold_classes: FAIL $total hold cells, over the ceiling of $::env(HOLD_MAX)"
+        exit 1
+    }
+    puts "hold_classes: $total hold cells, within the ceiling of $::env(HOLD_MAX)"
+}

@@ -65,9 +65,9 @@ proc from_scan_enable {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
-                if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+                if {[regexp {^(INV|CKINVDC)} $master]} { set inverted [expr {!$inverted}] }
             }
         }
         set net $next
@@ -95,7 +95,7 @@ proc next_stages {net inversions depth} {
             lappend found [list latch $inst $inversions [[$inst findITerm Q] getNet]]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             lappend found {*}[next_stages [[$inst findITerm Y] getNet] $inversions [expr {$depth + 1}]]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINVDC)} $master]} {
             lappend found {*}[next_stages [[$inst findITerm Y] getNet] [expr {$inversions + 1}] [expr {$depth + 1}]]
         } elseif {[regexp {^AND2} $master]} {
             set other [expr {$pin eq "A" ? "B" : "A"}]
@@ -174,10 +174,18 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 }
 close $table
 
-# Every scan flop on exactly one chain
+# Every scan flop on exactly one chain, and every spare flop on none
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [plain_name $inst]]} {
+        incr spare_flops
+        if {[dict exists $on_chain [plain_name $inst]]} {
+            if {$failures < 20} { puts "scan_chains: FAIL spare flop [plain_name $inst] is on a chain" }
+            incr failures
+        }
+    } else {
         incr scan_flops
         if {![dict exists $on_chain [plain_name $inst]]} {
             if {$failures < 20} { puts "scan_chains: FAIL [plain_name $inst] is on no chain" }
@@ -185,7 +193,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "scan_chains: [dict size $on_chain] of $scan_flops scan flops on $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "scan_chains: [dict size $on_chain] of $scan_flops scan flops on $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $spare_flops spare flops on none"
 puts "scan_chains: wrote $out_dir/chains.txt"
 if {$failures > 0} {
     puts "scan_chains: $failures failures"

@@ -49,5 +49,17 @@ for name in two_drivers unparsed_line open_instance no_cells; do
   fi
 done
 
+# The good netlist of one inverter must fail a ceiling of none
+status=0
+python3 "$root/scripts/area_classes.py" --netlist "good=$out/good.v" --max-inverters good=0 \
+  --out "$out/ceiling.txt" > "$out/ceiling.log" 2>&1 || status=$?
+if [[ $status -ne 0 ]] && grep -q "FAIL inverters over the ceiling in good" "$out/ceiling.log"; then
+  echo "area_classes_fails: a ceiling of no inverters fails as it should"
+  passed=$((passed + 1))
+else
+  echo "area_classes_fails: FAIL the inverter ceiling was not applied (exit $status)"
+  failed=$((failed + 1))
+fi
+
 echo "area_classes_fails: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -26,7 +26,7 @@ make_case() {
     echo "check_fails: $passed passed, $((failed + 1)) failed"
     exit 1
   fi
-  grep -E '^(route_broken|slvt_swap|floorplan_rows|text_cases):' "$logs/make_$name.log"
+  grep -E '^(route_broken|slvt_swap|floorplan_rows|spares_removed|text_cases):' "$logs/make_$name.log"
 }
 
 # Run one check and keep its exit status
@@ -65,6 +65,7 @@ done
 make_case route_broken env CASE_FROM="$good_db" CASE_DIR="$cases/route" $pnr tests/cases/route_broken.tcl
 make_case slvt_swap env CASE_FROM="$good_db" CASE_DIR="$cases/slvt" $pnr tests/cases/slvt_swap.tcl
 make_case floorplan_rows env CASE_FROM="$build/scan.odb" CASE_DIR="$cases/floorplan" $pnr tests/cases/floorplan_rows.tcl
+make_case spares_removed env CASE_FROM="$good_db" CASE_DIR="$cases/spares" $pnr tests/cases/spares_removed.tcl
 make_case text_cases bash tests/cases/text_cases.sh "$cases/text" "$cases/route/route_drc.rpt"
 
 # Wiring and supply pins on the broken copy
@@ -106,6 +107,11 @@ expect floorplan fail 'FAIL core [0-9.]+ x [0-9.]+ um is not the frozen'
 run upper_layers CHECK_STAGE=routed CHECK_DB="$cases/route/routed.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
 expect upper_layers fail 'FAIL signal net .* uses M8 or M9'
 
+# Spare cells: none left in the copy without them
+run spares CHECK_STAGE=routed CHECK_DB="$cases/spares/routed.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl
+expect spares fail 'FAIL no spare cluster in region input'
+expect spares fail 'FAIL 0 spare cells are 0.00% of [0-9]+ placed cells'
+
 # Trunk report against a 10 ps skew limit
 run trunk TRUNK_DB="$good_db" TRUNK_REPORT="$cases/trunk_tight.txt" TRUNK_MAX_SKEW_PS=10 $pnr scripts/trunk_report.tcl
 expect trunk fail 'FAIL skew [0-9.]+ ps at SS over the limit of 10'
@@ -114,6 +120,8 @@ expect trunk fail 'FAIL (setup|hold) skew [0-9.]+ ps with OCV at SS over the lim
 # Hold-cell count on a layout before any hold repair
 run hold_classes HOLD_DB="$build/scan.odb" $pnr scripts/hold_classes.tcl
 expect hold_classes fail 'FAIL no hold cells found'
+run hold_ceiling HOLD_DB="$good_db" HOLD_MAX=10 $pnr scripts/hold_classes.tcl
+expect hold_ceiling fail 'FAIL [0-9]+ hold cells, over the ceiling of 10'
 
 echo "check_fails: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
