@@ -255,6 +255,16 @@ unit-mutants:
 bench:
 	bash tests/run_bench.sh
 
+# The bench on the netlists of the last whole sign-off run, from 20 random starts beyond its three
+GATESIM_DIR ?= build/signoff/rx_lane/gatesim
+.PHONY: gatesim-starts gatesim-starts-fails
+gatesim-starts:
+	bash scripts/gatesim_starts.sh $(GATESIM_DIR) build/gatesim_starts 4 23 8
+
+# The start runner on its bad inputs
+gatesim-starts-fails:
+	bash tests/gatesim_starts_fails.sh
+
 # Sign-off's function checks on the RTL
 function:
 	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
@@ -281,11 +291,11 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants || status=1; \
+	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants gatesim-starts || status=1; \
 	exit $$status
 
 # What continuous integration runs on every landing
-ci: unit function mutant-proofs-quick area-classes-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
+ci: unit function mutant-proofs-quick area-classes-fails gatesim-starts-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft
