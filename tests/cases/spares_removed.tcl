@@ -11,12 +11,14 @@ puts "spares_removed: read $source"
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
 }
 set nets 0
 foreach net [$block getNets] {
     if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
         incr nets
     }
