@@ -7,7 +7,11 @@ read_db $source
 set block [ord::get_db_block]
 puts "spares_removed: read $source"
 
-# Remove every spare cell and the tie nets of the clusters
+# Free the tie nets of the clusters, then remove every spare cell and those nets
+set tie_nets [lmap net [$block getNets] { expr {[string match spare_* [$net getName]] ? $net : [continue]} }]
+foreach net $tie_nets {
+    $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -15,14 +19,9 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     incr removed
 }
-set nets 0
-foreach net [$block getNets] {
-    if {[string match spare_* [$net getName]]} {
-        $net setDoNotTouch 0
-        odb::dbNet_destroy $net
-        incr nets
-    }
+foreach net $tie_nets {
+    odb::dbNet_destroy $net
 }
 if {$removed == 0} { error "spares_removed: the layout has no spare cells to remove" }
 write_db $out_dir/routed.odb
-puts "spares_removed: $removed spare cells and $nets tie nets removed, wrote $out_dir/routed.odb"
+puts "spares_removed: $removed spare cells and [llength $tie_nets] tie nets removed, wrote $out_dir/routed.odb"
