@@ -267,3 +267,40 @@ below. The other cases were worked and showed no fault.
      - The loop tables, the in-flight windows and the counts were restated
        from the changed RTL and its synthesis.
      - Synthesis of the changed RTL and the lane bench
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function. It fixes when the bench's memory models
+start to judge and adds spare cells, which the floorplan section of the
+specification describes. The fault below was found by sign-off's gate-level
+simulation of release 1.1, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 21
+     - From random start 3, every run on the synthesized netlist of 1.1
+       stops at the third rx_clk edge, with a read and a write of one
+       address in the error power memory of tone lane 1, while the reset
+       held from time zero has not yet reached the enables. The models armed
+       their check on the first edge with both ports idle, which a random
+       power-up state can give before reset acts.
+     - high (the bench fails a lane that is correct, and a release passed
+       only by the starts drawn)
+     - The models arm after 16 read-clock edges in a row with both ports
+       idle, more than the 4 edges that the lane needs to clear its enables
+       from power-up and fewer than the 36 that its shortest reset leaves
+       idle, and a run that ends unarmed fails. The check itself is
+       unchanged.
+     - Sign-off's gate-level simulation and ``make gatesim-starts`` (20 more
+       random starts on each netlist) on the build of 1.2 and on the
+       rebuilt netlists of 1.0, and the two faults of the sign-off
+       configuration (see the run record "Gate-level simulation from random
+       starts")

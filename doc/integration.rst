@@ -7,8 +7,8 @@ packed bits to an FEC decoder on host_clk, while software reaches it over an
 AHB-Lite slave on hclk. Your chip places four lanes, each fed by a separate
 ADC with its rx_clk. The ports and registers are given in the Gwydir-RX lane
 interface document and the function in the Gwydir-RX receive lane
-specification. The figures below are those of the build of commit 8f07586,
-release 1.1, which is not signed off (see its release note). Release 1.0's
+specification. The figures below are those of the build of commit 4438b95,
+release 1.2, which is signed off (see its release note). Release 1.0's
 figures stand in its own release note and in these notes at commit fbd857e.
 
 Outline
@@ -17,8 +17,8 @@ Outline
 The die is 281.232 x 175.770 um (49,432 um2), 1.6 times as wide as it is
 high. The core is 276.912 x 173.070 um, 641 rows of 5,128 sites, and has the
 same ratio. It was sized for 61.97% utilization at the RTL freeze and is fixed
-from then on, whatever the netlist. Release 1.1 fills 55.34% of it at the
-floorplan. The core stands 2.160 um in from the west
+from then on, whatever the netlist. Releases 1.1 and 1.2 fill 55.34% of it at the
+floorplan, before the spare cells are placed. The core stands 2.160 um in from the west
 and east edges of the die and 1.350 um (five rows) in from the north and
 south edges.
 
@@ -104,7 +104,7 @@ the pads in these places from the lane's lower left die corner:
      - 45
 
 The feed points are written from the final DEF by ``make bump-sources``; the
-builds of commits e46957a, 9e41266 and 8f07586 give the same points. Place each lane with a VDD pad centre 12.5 um east and
+builds of commits e46957a, 9e41266, 8f07586 and 4438b95 give the same points. Place each lane with a VDD pad centre 12.5 um east and
 12.5 um north of its lower left corner. A lane pitch that is a multiple of
 50 um, such as 300 um, keeps all four lanes on that alignment. Any other
 alignment moves the feed points and needs a new drop run.
@@ -126,13 +126,13 @@ the rest, at the load of all four lanes.
      - a coefficient memory of tone lane 2, at (141.3, 79.8) um
      - 1.36% (9.5 mV)
    * - VSS
-     - 2.12% (14.9 mV)
+     - 2.12% (14.8 mV)
      - a tone-state memory of tone lane 0, at (163.7, 16.4) um
-     - 0.88% (6.1 mV)
+     - 0.88% (6.2 mV)
 
 These figures come from the drop analysis of the whole sign-off run of
-commit 8f07586, with the feed points above and the lane drawing 154.5 mW on
-the workload (about 221 mA at 0.7 V). They are estimates, because the
+commit 4438b95, with the feed points above and the lane drawing 153.5 mW on
+the workload (about 219 mA at 0.7 V). They are estimates, because the
 memories' power is the specification's. The worst points lie at memories between pads. VSS has fewer pads over the lane
 than VDD, which leaves it the smaller share for the chip.
 
@@ -156,35 +156,35 @@ rx_clk so that the three trees clock together in shift.
    * - rx_clk
      - 680 ps
      - 20 ps, 8 ps
-     - 270.3 ps; 304.9 ps to the latest sink, skew 48.6 ps
-     - 181.9 ps; 208.0 ps to the latest sink
+     - 260.0 ps; 293.4 ps to the latest sink, skew 47.3 ps (setup) and 54.3 ps (hold)
+     - 173.4 ps; 200.8 ps to the latest sink
      - nothing inside the lane (route it with its ADC bus)
    * - host_clk
      - 1 ns
      - 30 ps, 8 ps
-     - 260.0 ps
-     - 157.3 ps
+     - 247.0 ps
+     - 149.6 ps
      - the host_clk flops of the FEC decoder
    * - hclk
      - 2.5 ns
      - 75 ps, 8 ps
-     - 252.7 ps
-     - 152.7 ps
+     - 249.6 ps
+     - 155.0 ps
      - the hclk flops of the bus fabric
    * - scan_clk
      - 10 ns
      - 75 ps, 8 ps
-     - 385.7 ps, in shift
-     - 243.1 ps, in shift
+     - 386.9 ps, in shift
+     - 244.0 ps, in shift
      - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
 
 The mean latencies are those of the port budget items of the whole sign-off
-run of commit 8f07586, from each clock's pin to the mean arrival at the
+run of commit 4438b95, from each clock's pin to the mean arrival at the
 registers of its ports, on extracted wires with the 5% derates. The latest
 sink and the skew of rx_clk come from the trunk report on the same build
 (see the run record "rx_clk skew with 5% OCV"). The skew is that between
 registers joined by a path, with path pessimism removed and without the
-uncertainty. Sign-off's own ``clock_skew_ns`` (62.5 ps) is the spread of
+uncertainty. Sign-off's own ``clock_skew_ns`` (69.4 ps) is the spread of
 scan_clk over all three trees in shift at FF, not a figure of rx_clk.
 
 rx_clk comes with the ADC data, and the ADC budget counts from the rx_clk edge
@@ -372,7 +372,7 @@ outputs blocked. At-speed capture is not timed.
      - inverted
 
 The chains are those that ``make scan-shift-routed`` traced on the routed
-layout of commit 8f07586 and shifted through its final netlist in the
+layout of commit 4438b95 and shifted through its final netlist in the
 simulator: all 16 chains passed. The two
 lock-up latches of chain 15 stand where it changes clock tree.
 
@@ -389,6 +389,69 @@ put a lock-up latch between them, because the lanes' scan_clk trees are not
 balanced against each other. The order of the flops in each chain is traced
 from the routed layout by ``make scan-shift-routed``, and you need it to map
 patterns.
+
+Spare cells
+-----------
+
+The lane carries 172 clusters of spare cells (2,236 cells, 1.5% of the
+placed cells) for metal-only changes. Each cluster is named
+``spare_REGION_NN`` after the clock region of the flops around it (input,
+fft, equalizer, slicer, control, host or ahb), and each cell after its kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instances
+     - Use
+   * - ``NAND2x1``
+     - ``_nand2_0``, ``_nand2_1``
+     - NAND, or AND and OR with the inverters
+   * - ``NOR2x1``
+     - ``_nor2_0``, ``_nor2_1``
+     - NOR
+   * - ``INVx2``
+     - ``_inv_0``, ``_inv_1``
+     - inversion, the multiplexer's select
+   * - ``BUFx2``
+     - ``_buf_0``
+     - a buffer or a delay on a hold miss
+   * - ``AOI22x1``, ``OAI22x1``
+     - ``_aoi22_0``, ``_oai22_0``
+     - two-level logic
+   * - ``XOR2x1``
+     - ``_xor2_0``
+     - parity and comparison
+   * - ``AO22x1``
+     - ``_ao22_0``
+     - a two-input multiplexer with ``_inv_1`` on its select
+   * - ``SDFHx1``
+     - ``_flop_0``
+     - a register, clocked by its region's tree
+   * - ``TIELOx1``
+     - ``_tie``
+     - drives the cluster's tie net ``spare_REGION_NN_low``
+
+Clusters stand one to three to a tile of about 23 x 22 um, more where the
+logic is dense: 65 in the FFT region, 60 in the equalizer, 41 in the slicer
+and statistics region, 2 each in the input and host regions and one each in
+the control and AHB regions. None stands within 4 um of a macro or of the
+rx_clk trunk. The cells are fixed and, but for the flops, dont_touch, so
+placement, repair and the ECO stage leave them as they are.
+
+Every input of a cluster is on its tie net and every output is open. To use a
+cell, move its input pins from the tie net to the functional nets and
+connect its output, then reroute the nets that changed. A spare flop already
+hangs on a leaf of its region's tree and is timed. Its scan enable and scan
+input are tied low, so it is on no chain. Leave it so, or stitch it in and
+add a shift cycle to its chain. An ECO's own sign-off configuration lists
+the cells that it uses under the ``[frozen]`` table's except list, for example
+``spare_fft_07_*``.
+
+Sign-off needs no setting for the spare cells. Its structure check judges
+the lane's ports and nets, and an open output or a cell input on a tie net is
+neither a constant output nor an unread input there. The spare flops' data
+pins are tied, so they start no path and need no constraint.
 
 Views
 -----
@@ -474,5 +537,5 @@ The memories' power is the specification's, 1.1 mW for each
 ``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
 each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane, to which
 sign-off adds what their Liberty views state (99.5 mW in the memories in
-all). The lane's 154.5 mW on the workload (whole sign-off run of commit
-8f07586) and both drop figures rest on them and are estimates.
+all). The lane's 153.5 mW on the workload (whole sign-off run of commit
+4438b95) and both drop figures rest on them and are estimates.

@@ -1157,6 +1157,33 @@ along the north edge. The four tone lanes are horizontal bands east of the
 reorder block, each holding its coefficient, tone state, error power and
 table macros in back-to-back pairs, with the slicer at the east end.
 
+Spare cells stand in fixed clusters for metal-only changes. The core is cut
+into 12 x 8 tiles of about 23 x 22 um. Each tile that is at least a third
+free of the keep-outs gets one cluster, a second where its placed cell area
+over its free area is above the mean of the core, and a third where it is
+30% above. The keep-outs are each macro with a margin of 4 um, which takes
+in the macro bands' pin channels, and corridors of 4 um on each side of the
+rx_clk trunk's two lines. A region whose flops win no tile gets one cluster
+at the middle of its flops. The clusters are placed after the scan chains
+are stitched and before repair, so no spare flop joins a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+   * - NAND2x1, NOR2x1, INVx2
+     - 2 each
+   * - BUFx2, AOI22x1, OAI22x1, XOR2x1, AO22x1, SDFHx1
+     - 1 each
+   * - TIELOx1, which ties every input of the cluster
+     - 1
+
+The kit has no two-input multiplexer, so the AO22 with a spare inverter on
+its select serves as one. Outputs are left open. The scan flop's data, scan
+input and scan enable are tied low and its clock is the net of most flops
+within 12 um, so it is timed as every other sink and shifts nothing.
+
 Power plan
 ----------
 

@@ -65,6 +65,49 @@ commits. Each loaded tone then takes ``TAPS`` + 3 transfers and every
 other tone one, so only ``workload`` loads all tones and the other runs load
 the first eight tone indices of each lane.
 
+Memory models
+-------------
+
+The register files' models in ``tb/macros/`` stop a run with an error when a
+read and a write of one address meet on one read-clock edge, whose read data
+the register file leaves undefined. The models arm that check only once the
+lane's reset has acted, because the enables hold power-up values until then
+and gate-level simulation starts from random state. A model arms after 16
+read-clock edges in a row with both ports idle, and stays armed through later
+resets. A run that ends with a model not armed fails with "read and write
+check never armed", so that a port that never rests cannot skip the check.
+
+The number 16 lies between what the lane needs to clear its enables and what
+its shortest reset leaves idle:
+
+* Every enable of a two-port memory is a flop with a synchronous reset. The
+  reset pin passes two flops of its clock, so a reset held from power-up is
+  seen at the third edge. The regional gate's enable register is set by the
+  reset at that edge, so a gate that was closed at power-up passes the fourth
+  edge, and an enable flop behind it clears there. A memory on rx_clk
+  therefore sees at most 4 edges with enables from power-up.
+* The FIFO reads on host_clk. Its read enable clears at the third host_clk
+  edge, and its write enable at the fourth rx_clk edge, 2.72 ns or less after
+  the start, which is within the first 3 host_clk edges. The FIFO also sees
+  at most 4 such edges.
+* The specification's minimum reset of 40 ns spans 58 rx_clk and 40 host_clk
+  cycles. Every gate is open while its domain is in reset, so after the first
+  4 edges a memory sees at least 54 idle rx_clk edges or 36 idle host_clk
+  edges.
+
+Any count above 4 and up to 36 would do; 16 leaves 12 edges above the
+power-up bound and 20 below the shortest reset. Two faults in the sign-off
+configuration show the check at work, each a patch of the tone lanes' error
+power memory that leaves every stored word unchanged: an empty write at the
+read address on every read, which the check stops at the first read after
+reset, and a read on every edge, in reset too, which leaves the check never
+armed. Both fail every bench run, and the second passes the bench's own
+checks.
+
+The scan shift simulation replaces the memories with models of the same
+ports and constant read data. Shift data on the enables would keep the check
+from arming, and shifting never reads a memory.
+
 Running the bench
 -----------------
 
@@ -219,10 +262,10 @@ What is not covered
 Project checks beyond sign-off
 ------------------------------
 
-Two make targets check what the sign-off run does not. Each exits non-zero
-on a failure and prints one line a chain or an output. Their results and
-runs on broken inputs are kept in the run records on scan shift and on the
-reset check.
+Three make targets check what the sign-off run does not. Each exits non-zero
+on a failure and prints one line a chain, an output or a failed run. Their
+results and runs on broken inputs are kept in the run records on scan shift,
+on the reset check and on the gate-level starts.
 
 * ``make scan-shift`` traces the 16 chains in the placed database (set
   ``SCAN_DB`` for another, such as the routed one), writes the netlist with
@@ -232,6 +275,13 @@ reset check.
   shift, inverted where the chain has an odd number of flops, and the
   functional outputs must stay low. ``SCAN_NETLIST`` points it at another
   netlist.
+* ``make gatesim-starts`` repeats every bench run of the last whole sign-off
+  run on its synthesized and final netlists from 20 more random starts
+  (seeds 4 to 23), with the commands that sign-off leaves beside its logs.
+  A run passes when it exits 0, its last line from the bench is
+  ``BENCH PASS`` and no line reports a failure, an error or a failed
+  assertion. ``make gatesim-starts-fails`` shows it failing on stand-in runs
+  with a late error, a bench failure from one seed and a crash.
 * ``make reset-check`` runs the RTL and the synthesized netlist from
   power-up in four states with all three resets held for the specification's
   minimum, and requires every output to be known from then on, except

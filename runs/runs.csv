@@ -37,3 +37,7 @@ signoff_1_1,rx_lane,signoff,2,14.8,0.0,3.3,0,0,24403,58.19,139372,estimate (typi
 scan_by_leaf,rx_lane,eco,2,16.1,0.0,3.2,0,0,,55.34,139118,estimate (typical view +10%),"build of 8f07586: scan runs ordered by clock leaf after the tree, hops between leaves 8767 to 1415; hold cells 1968 after the tree and 2142 after the ECO (2356 before); slack by make check-route"
 signoff_8f07586,rx_lane,signoff,2,16.3,0.0,3.3,0,0,24378,58.13,139118,estimate (typical view +10%),"whole sign-off run of the build of 8f07586 with --record: SIGNOFF OPEN, 27 passed, gatesim open (synthesized netlist from random start 3); power 154.5 mW; drop VDD 1.64% VSS 2.12%; rx_clk insertion 304.9 ps and skew 48.6 ps at SS (trunk report)"
 ci_657ea69,rx_lane,ci,2,16.1,0.0,3.2,0,0,,,139118,estimate (typical view +10%),".ci/run on a clean clone of 657ea69 with HOME unset: passed in 1937 s; the clean flow gave the layout of the 8f07586 build (139118 cells, 2142 hold cells, hops between leaves 8767 to 1415); check-fails 19 of 19, equivalence PASS, 16 chains shifted"
+gatesim_arming,rx_lane,gatesim,2,,,,,,,,139118,,"signoff run --only gatesim on the build of 8f07586 with the memory models that arm after 16 idle edges: 88 of 88 gate-level runs passed (the failure of random start 3 is gone)"
+release_1_0_gatesim,rx_lane,gatesim,2,,,,,,,,162577,,"commit e46957a rebuilt in a folder of its own; its synthesized and final netlists with the corrected memory models: signoff gatesim 88 of 88 runs passed, scripts/gatesim_starts.sh seeds 4 to 23 440 of 440 passed"
+spare_cells,rx_lane,eco,2,24.1,0.0,3.2,0,0,,55.34,141243,estimate (typical view +10%),"incremental build with 172 spare clusters (2236 cells) fixed in placement; slack by make check-route; 1956 hold cells after the ECO; chain tracers first lost chain 7 at a clock inverter that repair had put on it"
+signoff_1_2,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"whole sign-off run of a clean build of 4438b95 with --record: SIGNOFF PASS, 29 passed, tb/pending empty; power 153.5 mW (spare cells 0.12 mW); drop VDD 1.64% VSS 2.12%; gatesim_starts 440 of 440; rx_clk insertion 293.4 ps, skew 47.3 ps setup and 54.3 ps hold at SS (trunk report)"
