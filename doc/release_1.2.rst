@@ -42,6 +42,19 @@ from an empty build folder. ``signoff run signoff/rx_lane.toml -j 4
 
     SIGNOFF PASS rx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+With the record committed, the same build passed the release bars, which
+allow no open item and hold the main figures within 2% of the record::
+
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A clean ``make signoff`` of commit 04ec434, in an empty clone with an empty
+build folder, rebuilt every stage, ran the release bars and then the
+project's own checks, and exited 0 after 4,773 s: ``SIGNOFF PASS rx_lane: 30
+passed``, with check-route, scan-shift-routed, reset-check, equivalence
+(EQUIVALENT), hold-classes (1,956 within 2,200), area-classes (22,965 within
+22,965), mutant-proofs, unit-mutants (7 of 7) and gatesim-starts (440 of 440)
+all passing.
+
 The bench passed on the synthesized and the final netlist from all ones,
 from sign-off's three random starts and from 20 more (``make
 gatesim-starts``, 440 of 440 runs). The run record "Gate-level simulation

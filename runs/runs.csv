@@ -41,3 +41,6 @@ gatesim_arming,rx_lane,gatesim,2,,,,,,,,139118,,"signoff run --only gatesim on t
 release_1_0_gatesim,rx_lane,gatesim,2,,,,,,,,162577,,"commit e46957a rebuilt in a folder of its own; its synthesized and final netlists with the corrected memory models: signoff gatesim 88 of 88 runs passed, scripts/gatesim_starts.sh seeds 4 to 23 440 of 440 passed"
 spare_cells,rx_lane,eco,2,24.1,0.0,3.2,0,0,,55.34,141243,estimate (typical view +10%),"incremental build with 172 spare clusters (2236 cells) fixed in placement; slack by make check-route; 1956 hold cells after the ECO; chain tracers first lost chain 7 at a clock inverter that repair had put on it"
 signoff_1_2,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"whole sign-off run of a clean build of 4438b95 with --record: SIGNOFF PASS, 29 passed, tb/pending empty; power 153.5 mW (spare cells 0.12 mW); drop VDD 1.64% VSS 2.12%; gatesim_starts 440 of 440; rx_clk insertion 293.4 ps, skew 47.3 ps setup and 54.3 ps hold at SS (trunk report)"
+release_1_2,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"signoff run --release on the same clean build of 4438b95 with the record committed: SIGNOFF PASS, 30 passed, record 18 of 18 within 2%"
+ci_04ec434,rx_lane,ci,2,24.1,0.0,3.2,0,0,,,141243,estimate (typical view +10%),".ci/run on a clean clone of 04ec434 with HOME unset: passed in 1661 s beside a whole sign-off run; check-fails 22 of 22, gatesim-starts-fails, equivalence EQUIVALENT"
+make_signoff_04ec434,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"clean make signoff of 04ec434 in an empty clone: exit 0 after 4773 s; SIGNOFF PASS with the release bars, 30 passed; own checks all passed, gatesim_starts 440 of 440"

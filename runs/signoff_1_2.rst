@@ -17,6 +17,21 @@ and both faults were caught by the bench::
     fault_power_same_address  caught by bench:run/test=workload: ... u_errpow: read and write of address 0 on one edge
     fault_power_never_idle    caught by bench:run/test=workload: ... u_errpow.u_macro: read and write check never armed
 
+With that record committed, the same build was run again with the release
+bars (``signoff run signoff/rx_lane.toml -j 4 --release``), which allow no
+open item and compare the main figures with ``runs/signoff.csv``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A clean ``make signoff`` of commit 04ec434, in an empty clone with an empty
+build folder, rebuilt every stage, ran the release bars and then the
+project's own checks, and exited 0 after 4,773 s: ``SIGNOFF PASS rx_lane: 30
+passed``, with check-route, scan-shift-routed, reset-check, equivalence
+(EQUIVALENT), hold-classes (1,956 within 2,200), area-classes (22,965 within
+22,965), mutant-proofs, unit-mutants (7 of 7) and gatesim-starts (440 of 440)
+all passing.
+
 Figures
 -------
 
