@@ -14,6 +14,17 @@ RTL := $(shell python3 scripts/rtl_files.py)
 SDC := constraints/rx_lane_func.sdc
 SETTINGS := flow/settings.tcl
 
+# Speed grade, the rx_clk period in ps: 625 (1.6 GHz) or 680 (1.47 GHz). It sets the constraints of
+# the layout and of sign-off, the design file that sign-off and the bench read, and the bench's period.
+GRADE ?= 625
+DESIGN_FILE := design_$(GRADE).json
+export RX_PERIOD_PS := $(GRADE)
+
+# Synthesis targets 680 ps in both grades. At 625 ps it added 6,048 cells and 457 inverters for a miss
+# that its own estimate showed and placement did not, which breaks the ceilings of 146,000 placed cells
+# and 22,965 inverters, while placement at 625 ps meets every register path on the 680 ps netlist.
+SYNTH_PERIOD_PS := 680
+
 export TOP TAPS PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC
@@ -33,11 +44,11 @@ endef
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.stamp: $(RTL) $(SYNTH_SCRIPT) $(SDC) tools/tools.mk FORCE
-	$(call stamp,TAPS=$(TAPS))
+	$(call stamp,TAPS=$(TAPS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	printf '%s\n' $(RTL) > $(BUILD)/rtl.f
-	RTL_LIST=$(BUILD)/rtl.f $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/synth.log
+	RTL_LIST=$(BUILD)/rtl.f RX_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/synth.log
 
 # Floorplan, scan replacement, taps and grid
 floorplan: $(BUILD)/floorplan.odb
@@ -46,7 +57,7 @@ taps: $(BUILD)/taps.odb
 pdn: $(BUILD)/pdn.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE
-	$(call stamp)
+	$(call stamp,GRADE=$(GRADE))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR) $(PNR_FLAGS) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
@@ -73,7 +84,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 place: $(BUILD)/placed.odb
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl $(SETTINGS) $(SDC) FORCE
-	$(call stamp)
+	$(call stamp,GRADE=$(GRADE))
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	$(PNR) $(PNR_FLAGS) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
@@ -84,7 +95,7 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/scan_reorder.tcl flow/clocks.tcl flow/report_corners.tcl $(SETTINGS) $(SDC) FORCE
-	$(call stamp,CTS_ARGS=$(CTS_ARGS))
+	$(call stamp,CTS_ARGS=$(CTS_ARGS) GRADE=$(GRADE))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(PNR) $(PNR_FLAGS) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
@@ -93,7 +104,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 route: $(BUILD)/routed.odb
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl flow/clocks.tcl flow/report_corners.tcl $(ROUTE_HOOK) $(SETTINGS) $(SDC) FORCE
-	$(call stamp)
+	$(call stamp,GRADE=$(GRADE))
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	$(PNR) $(PNR_ROUTE_FLAGS) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
@@ -104,7 +115,7 @@ $(BUILD)/routed.def: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/eco_setup.tcl flow/extract.tcl flow/clocks.tcl flow/report_corners.tcl $(SDC) constraints/rx_lane_shift.sdc $(SETTINGS) FORCE
-	$(call stamp)
+	$(call stamp,GRADE=$(GRADE))
 
 # Extract a routed DEF with OpenROAD's extractor, as sign-off does: $(call extract,NAME)
 define extract
@@ -161,6 +172,13 @@ area-classes: $(BUILD)/synth.v $(BUILD)/final.v
 area-classes-fails:
 	bash tests/area_classes_fails.sh
 
+# Register paths of rx_clk within 20 ps of failing at placement, by unit and class
+.PHONY: path-classes
+path-classes: $(BUILD)/placed.odb
+	PATH_STAGE=placed PATH_REPORT=$(BUILD)/path_classes.json $(PNR) $(PNR_FLAGS) scripts/path_classes.tcl \
+	  > $(BUILD)/path_classes.log 2>&1 || { grep -E '^path_classes|rror' $(BUILD)/path_classes.log; exit 1; }
+	python3 scripts/path_classes.py $(BUILD)/path_classes.json | tee $(BUILD)/path_classes.txt
+
 # Picture of the placed layout
 picture: runs/placed.png
 
@@ -195,8 +213,8 @@ runs/ir_placed.txt: $(BUILD)/ir.stamp
 # Constraints and taps by sign-off, before routing
 early: $(BUILD)/placed.def
 	@test -f signoff/rx_lane.toml || { echo "early: signoff/rx_lane.toml is missing"; exit 1; }
-	@test -f design.json || { echo "early: design.json, which the sign-off configuration reads, is missing"; exit 1; }
-	signoff run signoff/rx_lane.toml --early $(BUILD)/placed.def
+	@test -f $(DESIGN_FILE) || { echo "early: $(DESIGN_FILE), which the sign-off configuration reads, is missing"; exit 1; }
+	signoff run signoff/rx_lane.toml -D grade=$(GRADE) --early $(BUILD)/placed.def
 
 # Floorplan, scan and constraint checks of the flow's own
 check-floorplan: $(BUILD)/scan.odb $(BUILD)/placed.odb
@@ -253,7 +271,7 @@ unit-mutants:
 
 # The lane bench on its own, with a line a run
 bench:
-	bash tests/run_bench.sh
+	GRADE=$(GRADE) bash tests/run_bench.sh
 
 # The bench on the netlists of the last whole sign-off run, from 20 random starts beyond its three
 GATESIM_DIR ?= build/signoff/rx_lane/gatesim
@@ -267,7 +285,7 @@ gatesim-starts-fails:
 
 # Sign-off's function checks on the RTL
 function:
-	signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+	signoff run signoff/rx_lane.toml -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # Feed points of the supply bumps for sign-off's drop analysis, from the final DEF
 .PHONY: bump-sources
@@ -287,15 +305,35 @@ mutant-proofs-quick:
 # Every stage to GDS, the whole sign-off run with the release bars, then the project's own checks;
 # the verdict is the sign-off run's last line, and each check below must pass too
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-other-grade
 signoff: gds
 	@status=0; \
-	signoff run signoff/rx_lane.toml -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants gatesim-starts || status=1; \
+	signoff run signoff/rx_lane.toml -D grade=$(GRADE) -j 4 --release $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-other-grade check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants gatesim-starts || status=1; \
 	exit $$status
 
+# Timing, power and drop of the same layout at the other grade, in a folder of its own. An --only run
+# ends in SIGNOFF PARTIAL when its checks pass, so the target also fails on any failed check.
+OTHER_GRADE := $(if $(filter 625,$(GRADE)),680,625)
+OTHER_OUT := build/signoff/rx_lane_$(OTHER_GRADE)
+signoff-other-grade: gds
+	@mkdir -p $(OTHER_OUT)
+	signoff run signoff/rx_lane.toml -D grade=$(OTHER_GRADE) -j 4 --only timing,power,ir --out $(OTHER_OUT) \
+	  2>&1 | tee build/signoff_other_grade.log
+	@grep -q '^SIGNOFF PARTIAL' build/signoff_other_grade.log \
+	  || { echo "signoff-other-grade: FAIL the run at $(OTHER_GRADE) ps did not end in SIGNOFF PARTIAL"; exit 1; }
+	@if grep -qE '^(FAIL|ERROR)' build/signoff_other_grade.log; then \
+	  echo "signoff-other-grade: FAIL checks failed at $(OTHER_GRADE) ps"; exit 1; fi
+	@echo "signoff-other-grade: PASS timing, power and ir at $(OTHER_GRADE) ps"
+
+# The design file of each grade against its source, and the comparison on a bad input
+.PHONY: design-grades
+design-grades:
+	python3 scripts/design_grade.py --grade 680 --check
+	bash tests/design_grade_fails.sh
+
 # What continuous integration runs on every landing
-ci: unit function mutant-proofs-quick area-classes-fails gatesim-starts-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
+ci: design-grades unit function mutant-proofs-quick area-classes-fails gatesim-starts-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft

@@ -2,8 +2,20 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# rx_clk runs at 625 ps (1.6 GHz) unless RX_PERIOD_PS, from make's GRADE or sign-off's grade, gives
+# 680 ps (1.47 GHz). Every bound below that equals one rx_clk period follows it.
+if {[info exists ::env(RX_PERIOD_PS)]} {
+  set rx_period $::env(RX_PERIOD_PS)
+} else {
+  set rx_period 625
+}
+if {$rx_period ni {625 680}} {
+  error "RX_PERIOD_PS is $rx_period, but the lane has the grades 625 and 680 ps only"
+}
+
 # Clocks
-create_clock -name rx_clk -period 680 [get_ports rx_clk]
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
 set_clock_uncertainty -setup 20 [get_clocks rx_clk]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk]
 
@@ -62,35 +74,35 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # Asynchronous resets
 # rx_rst_n has no clock and enters through two-flop synchronizers; bound its wire to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_ports rx_rst_n]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n]
 # rx_rst_n is asynchronous, so its hold at the first synchronizer stage means nothing.
 set_false_path -hold -from [get_ports rx_rst_n]
 # host_rst_n has no clock and enters through two-flop synchronizers; bound its wire to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_ports host_rst_n]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports host_rst_n]
 # host_rst_n is asynchronous, so its hold at the first synchronizer stage means nothing.
 set_false_path -hold -from [get_ports host_rst_n]
 # hresetn asserts without a clock, and the specification's limits give it no bus budget. Bound its wire to one
 # rx_clk period, which is tighter than the 1125 ps that its synchronous release leaves in the hclk domain.
-set_max_delay -ignore_clock_latency 680 -from [get_ports hresetn]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports hresetn]
 # hresetn asserts asynchronously and reaches only its synchronizer, so its hold there is not checked.
 set_false_path -hold -from [get_ports hresetn]
 
 # Crossings between rx_clk and host_clk
 # FIFO pointers and reset copies cross in Gray code or one bit at a time into two-flop synchronizers; bound them to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_clocks rx_clk] -to [get_clocks host_clk]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks rx_clk] -to [get_clocks host_clk]
 # The clocks are asynchronous, so the synchronizer takes care of hold.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks host_clk]
 # FIFO pointers and reset copies cross in Gray code or one bit at a time into two-flop synchronizers; bound them to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_clocks host_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks host_clk] -to [get_clocks rx_clk]
 # The clocks are asynchronous, so the synchronizer takes care of hold.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks rx_clk]
 
 # Crossings between rx_clk and hclk
 # The bridge hands requests over by a synchronized level with its data held still; bound them to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_clocks rx_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks rx_clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so the synchronizer takes care of hold.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks hclk]
 # The bridge hands requests over by a synchronized level with its data held still; bound them to one rx_clk period.
-set_max_delay -ignore_clock_latency 680 -from [get_clocks hclk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks hclk] -to [get_clocks rx_clk]
 # The clocks are asynchronous, so the synchronizer takes care of hold.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks rx_clk]

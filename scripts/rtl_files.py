@@ -6,7 +6,8 @@ import pathlib
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
-design = root / "design.json"
+# Read the default grade, since every grade's design file lists the same sources
+design = root / "design_625.json"
 if design.exists():
     files = json.loads(design.read_text())["files"]
     if isinstance(files, dict):

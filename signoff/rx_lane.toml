@@ -1,7 +1,11 @@
 # Gwydir-RX lane sign-off configuration
 include = ["signoff/rx_lane.limits.toml", "signoff/rx_lane_bumps.toml"]
-design = "design.json"
+design = "design_$grade.json"
 patience = 3
+
+# speed grade, the rx_clk period in ps: 625 (1.6 GHz), or 680 (1.47 GHz) by -D grade=680
+[vars]
+grade = "625"
 
 [files]
 synth = "build/rx_lane/synth.v"
@@ -12,6 +16,7 @@ gds = "build/rx_lane/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_lane_func.sdc"]
+vars = { RX_PERIOD_PS = "$grade" }
 
 [[mode]]
 name = "shift"

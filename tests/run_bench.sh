@@ -2,7 +2,8 @@
 # Build the lane testbench with Verilator and run every run of it
 #
 # Usage: run_bench.sh [RUN...]   runs named by their plusargs, e.g. "+test=host +seed=2"
-# BENCH_RTL, if set, lists the design files to build in place of the RTL.
+# BENCH_RTL, if set, lists the design files to build in place of the RTL. GRADE (625 or 680) picks the
+# design file, whose first clock gives the bench's period.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,14 +30,24 @@ if [[ $# -gt 0 ]]; then
   runs=("$@")
 fi
 
-# design sources: design.json, else the project's list, else the package first
+# period of the grade, from its design file
+design_file=design_${GRADE:-625}.json
+if [[ ! -f $design_file ]]; then
+  echo "no design file $design_file for grade ${GRADE:-625}"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+period_ns=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file")
+echo "grade ${GRADE:-625}: +period_ns=$period_ns from $design_file"
+
+# design sources: the design file, else the project's list, else the package first
 if [[ -n ${BENCH_RTL:-} ]]; then
   read -r -a design <<< "$BENCH_RTL"
-elif [[ -f design.json ]] && python3 -c 'import json,sys; sys.exit(0 if json.load(open("design.json")).get("files") else 1)'; then
+elif python3 -c 'import json,sys; sys.exit(0 if json.load(open(sys.argv[1])).get("files") else 1)' "$design_file"; then
   mapfile -t design < <(python3 -c '
-import json
-files = json.load(open("design.json"))["files"]
-print("\n".join(files.get("rtl", []) if isinstance(files, dict) else files))')
+import json, sys
+files = json.load(open(sys.argv[1]))["files"]
+print("\n".join(files.get("rtl", []) if isinstance(files, dict) else files))' "$design_file")
 elif [[ -f scripts/rtl_files.py ]]; then
   mapfile -t design < <(python3 scripts/rtl_files.py)
 else
@@ -70,7 +81,7 @@ for run in "${runs[@]}"; do
   log=$logs/$name.log
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$objects/rx_lane_tb" $run +period_ns=0.68 > "$log" 2>&1
+  "$objects/rx_lane_tb" $run +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -n 1)

@@ -6,8 +6,8 @@ out_dir=$1
 drc_report=$2
 mkdir -p "$out_dir"
 
-# Tighten rx_lane from 680 to 450 ps, which no routed path meets
-sed 's/-name rx_clk -period 680/-name rx_clk -period 450/' constraints/rx_lane_func.sdc > "$out_dir/rx_lane_func_tight.sdc"
+# Tighten rx_clk from its grade's period to 450 ps, which no routed path meets
+sed 's/-name rx_clk -period $rx_period/-name rx_clk -period 450/' constraints/rx_lane_func.sdc > "$out_dir/rx_lane_func_tight.sdc"
 grep -q 'rx_clk -period 450' "$out_dir/rx_lane_func_tight.sdc"
 echo "text_cases: wrote $out_dir/rx_lane_func_tight.sdc"
 
