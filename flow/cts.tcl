@@ -15,10 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row [expr {round(0.27 * $dbu)}]
 
-# Keep SLVT out of repair; the clock cells alone are SLVT, which takes about 50 ps off a region's tree at SS
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set pad_cell BUFx2_ASAP7_75t_SL
+# Keep SLVT out of the tree's data cells; the clock cells are SLVT, which takes about 50 ps off a region's
+# tree at SS
+bar_slvt
+set tree_buffers [lrange $clock_cells 1 end]
+set pad_cell [lindex $clock_cells 0]
 # Hold margins of the tree stage. Ends that meet hold here are not padded further, since the ECO repairs
 # every miss on the routed wires with sign-off's extraction; the macros keep 5 ps for their typical-only view
 set hold_margin 0
@@ -160,11 +161,10 @@ foreach gate $gates {
 foreach other {u_clocking.u_host_mux.u_mux u_clocking.u_ahb_mux.u_mux} {
     lappend tree_nets [[[[$block findInst $other] findITerm Y] getNet] getName]
 }
-unset_dont_use [get_lib_cells $clock_cells]
+unset_dont_use [get_lib_cells $tree_buffers]
 set extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_SL {*}$extra_args
-set_dont_use [get_lib_cells $clock_cells]
-set_dont_use [get_lib_cells $clock_cells]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL {*}$extra_args
+set_dont_use [get_lib_cells $tree_buffers]
 
 # Leaf buffers of a region's tree: those that drive flops
 proc leaf_buffers {net} {
@@ -430,9 +430,12 @@ estimate_parasitics -placement
 puts "cts: after the tree"
 source flow/report_corners.tcl
 
-# Repair slew and load, then setup at both corners in LVT
+# Repair slew and load, then setup at both corners. Setup repair may use the SLVT data cells: at 625 ps,
+# repair in LVT alone closed by adding about 5,600 cells, which breaks the ceiling of 146,000 placed cells
 repair_design
+allow_slvt
 repair_timing -setup -skip_last_gasp
+bar_slvt
 detailed_placement
 
 # Repair hold at both corners; the macros, whose timing rests on a typical view, get extra margin

@@ -62,9 +62,11 @@ remove_fillers
 global_route -start_incremental
 
 # Balance the rx_clk regions on these parasitics before any hold repair. The tree stage balanced
-# the region means on estimated wires, which priced the trunk's east leg about 15 ps lighter than
-# this extraction, so the east regions arrive late. A region whose gate or branch root is already
-# fed by a pad buffer gets another on that short net, as long as the spread of the means shrinks.
+# the region means on estimated wires, which priced the trunk's east leg about 15 to 20 ps lighter
+# than this extraction, so the east regions arrive late. Each pad buffer goes on the short net
+# ahead of a region's gate or branch root, as long as the spread of the means shrinks. A region
+# that the tree stage left without a pad can take one too: at 625 ps the FFT region had none and
+# ran 21 ps ahead of the equalizer, which broke the 60 ps skew limit on its paths into the lanes.
 if {$mode eq "func"} {
     set regions [rx_clk_regions gates]
     set entries [dict create free [[$block findInst rx_free_root_buffer] findITerm A]]
@@ -95,18 +97,44 @@ if {$mode eq "func"} {
         }] "; "
     }
     puts "eco: region means before balancing, [show_means $means]"
+
+    # Price a region's first pad as the mean pad of the tree stage, from its input to its load's pin
+    set pad_delay [dict create ss 0.0 ff 0.0]
+    set tree_pads 0
+    foreach inst [$block getInsts] {
+        if {![string match rx_pad_* [$inst getName]]} continue
+        set load [lindex [[[$inst findITerm Y] getNet] getITerms] 0]
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {$iterm ne [$inst findITerm Y]} { set load $iterm }
+        }
+        foreach corner {ss ff} {
+            set delay [expr {[arrival_at $load $corner] - [late_arrival [entry_pin [$inst findITerm A]] $corner rise]}]
+            dict set pad_delay $corner [expr {[dict get $pad_delay $corner] + $delay}]
+        }
+        incr tree_pads
+    }
+    foreach corner {ss ff} {
+        dict set pad_delay $corner [expr {$tree_pads ? [dict get $pad_delay $corner] / $tree_pads : 0.0}]
+    }
+    puts [format "eco: a first pad is priced at %.1f ps at SS and %.1f ps at FF, the mean of %d pads of the tree" \
+        [dict get $pad_delay ss] [dict get $pad_delay ff] $tree_pads]
+
     set pad_cell BUFx2_ASAP7_75t_SL
     set pads 0
     while {$pads < 12} {
-        # Weigh one more pad on each region that has one, priced as the last pad of its chain
+        # Weigh one more pad on each region, priced as the last pad of its chain or as a first pad
         set best ""
         set best_score [expr {[imbalance $means] - 10.0}]
         dict for {name entry} $entries {
             set driver [[[$entry getNet] getFirstOutput] getInst]
-            if {![string match rx_pad_* [$driver getName]] && ![string match rx_eco_pad_* [$driver getName]]} continue
+            set padded [expr {[string match rx_pad_* [$driver getName]] || [string match rx_eco_pad_* [$driver getName]]}]
             set trial $means
             foreach corner {ss ff} {
-                set delay [expr {[arrival_at $entry $corner] - [late_arrival [entry_pin [$driver findITerm A]] $corner rise]}]
+                if {$padded} {
+                    set delay [expr {[arrival_at $entry $corner] - [late_arrival [entry_pin [$driver findITerm A]] $corner rise]}]
+                } else {
+                    set delay [dict get $pad_delay $corner]
+                }
                 dict set trial $corner $name [expr {[dict get $means $corner $name] + $delay}]
             }
             if {[imbalance $trial] < $best_score} {

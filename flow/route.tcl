@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 load_corners cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+bar_slvt
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -76,7 +76,9 @@ foreach iterm [concat {*}[dict values [rx_clk_regions gates]]] {
 set macro_clock_pins [get_pins $macro_clock_pins]
 global_route -start_incremental
 repair_design
+allow_slvt
 repair_timing -setup -skip_last_gasp
+bar_slvt
 set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp

@@ -25,7 +25,7 @@ set supply_top_layer M9
 set scan_chains 16
 set scan_balance 0.05
 
-# Libraries: the slow corner, LVT first, SLVT for the last setup swaps
+# Libraries: the slow corner, LVT first, SLVT for setup repair after the tree and the last swaps
 set lib_dir $platform/lib/NLDM
 set slow_libs {}
 foreach vt {LVT SLVT} {
@@ -50,6 +50,19 @@ foreach macro $macro_names {
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_R}
+# SLVT buffers of the clock trees and their pads, kept out of data repair
+set clock_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Open the SLVT data cells to setup repair, or close them again
+proc allow_slvt {} {
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    set_dont_use $::dont_use_cells
+    set_dont_use [get_lib_cells $::clock_cells]
+}
+
+proc bar_slvt {} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
