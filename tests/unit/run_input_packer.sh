@@ -4,11 +4,17 @@
 # Usage: tests/unit/run_input_packer.sh [--mutants [NAME...]]
 # With --mutants, each bench is also run on altered copies of the RTL (all of them, or
 # the named ones), and a mutant passes when the bench or an assertion rejects it.
+# BUILD_DIR, if set, is the build folder in place of build/input_packer. RX_PERIODS lists the
+# rx_clk periods in picoseconds at which the FIFO bench runs each seed (625 and 680 when
+# unset), and each mutant of the FIFO bench is built once and run at each of them.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/input_packer"
+build=${BUILD_DIR:-$root/build/input_packer}
 mkdir -p "$build"
+
+read -r -a periods <<< "${RX_PERIODS:-625 680}"
+fifo_seeds=(1 2 3)
 
 passed=0
 failed=0
@@ -37,6 +43,18 @@ record() {
   fi
 }
 
+# a period list that cannot run fails the script
+if [ "${#periods[@]}" -eq 0 ]; then
+  echo "RX_PERIODS names no period"
+  exit 1
+fi
+for period in "${periods[@]}"; do
+  if ! [[ $period =~ ^[0-9]+$ ]]; then
+    echo "RX_PERIODS holds \"$period\", which is not a whole number of picoseconds"
+    exit 1
+  fi
+done
+
 # lint one unit
 lint() {
   local name=$1 top=$2
@@ -61,15 +79,19 @@ build_bench() {
     > "$dir/build.log" 2>&1
 }
 
-# run a bench and pass it when it prints its PASS line and exits cleanly
+# run a built bench with the plusargs that follow, log in a folder, and pass it when it
+# prints its PASS line and exits cleanly
 run_bench() {
-  local name=$1 dir=$2
-  echo "run $name"
-  if ! "$dir/tb" > "$dir/run.log" 2>&1; then
+  local name=$1 binary=$2 dir=$3
+  shift 3
+  mkdir -p "$dir"
+  echo "run $name, log in $dir/run.log"
+  if ! "$binary" "$@" > "$dir/run.log" 2>&1; then
     grep -E "^(FAIL|tb_)|%Error" "$dir/run.log" | tail -8
     return 1
   fi
-  grep -E "^tb_" "$dir/run.log" | tail -4
+  grep -E "^tb_[a-z_]+: seed .*phases" "$dir/run.log"
+  grep -E "^tb_" "$dir/run.log" | grep -v -E "^tb_[a-z_]+: seed .*phases" | tail -3
   grep -q "^PASS" "$dir/run.log"
 }
 
@@ -79,14 +101,15 @@ lint rx_input_taps7 rx_input -GTAPS=7
 lint rx_packer rx_packer
 lint rx_fec_if rx_fec_if
 
+# The input bench has rx_clk alone, so its run does not depend on the period
 for setting in "6 1" "2 2" "7 3"; do
   set -- $setting
   name="tb_rx_input_taps$1"
   dir="$build/$name"
-  echo "build $name"
+  echo "build $name (rx_clk only, one run)"
   if build_bench "$dir" tb_rx_input -GTAPS="$1" -GSEED="$2" \
       "${common_sources[@]}" "${input_sources[@]}" "$root/tests/unit/tb_rx_input.sv"; then
-    run_bench "$name" "$dir"
+    run_bench "$name" "$dir/tb" "$dir"
     record $? "$name"
   else
     tail -20 "$dir/build.log"
@@ -94,19 +117,21 @@ for setting in "6 1" "2 2" "7 3"; do
   fi
 done
 
-for seed in 1 2; do
-  name="tb_rx_fifo_seed$seed"
-  dir="$build/$name"
-  echo "build $name"
-  if build_bench "$dir" tb_rx_fifo -GSEED="$seed" \
-      "${common_sources[@]}" "${fifo_sources[@]}" "$root/tests/unit/tb_rx_fifo.sv"; then
-    run_bench "$name" "$dir"
-    record $? "$name"
-  else
-    tail -20 "$dir/build.log"
-    record 1 "$name"
-  fi
-done
+# build the FIFO bench once, then run each seed at each period
+dir="$build/tb_rx_fifo"
+echo "build tb_rx_fifo"
+if build_bench "$dir" tb_rx_fifo "${common_sources[@]}" "${fifo_sources[@]}" "$root/tests/unit/tb_rx_fifo.sv"; then
+  for period in "${periods[@]}"; do
+    for seed in "${fifo_seeds[@]}"; do
+      name="tb_rx_fifo_seed$seed"
+      run_bench "$name at rx_clk $period ps" "$dir/tb" "$build/p$period/$name" "+seed=$seed" "+rx_period_ps=$period"
+      record $? "$name rx_clk $period ps"
+    done
+  done
+else
+  tail -20 "$dir/build.log"
+  record 1 "tb_rx_fifo"
+fi
 
 # Mutants: name, file, sed expression and the text that the failure must show
 mutants=(
@@ -144,6 +169,12 @@ if [ "$run_mutants" -eq 1 ]; then
     if [ "${#selected[@]}" -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
       continue
     fi
+    case "$file" in
+      rx_input*) top=tb_rx_input; bench="$root/tests/unit/tb_rx_input.sv"; list=("${input_sources[@]}")
+        settings=(-GCYCLES=400000); runs=("") ;;
+      *) top=tb_rx_fifo; bench="$root/tests/unit/tb_rx_fifo.sv"; list=("${fifo_sources[@]}")
+        settings=(); runs=("${periods[@]}") ;;
+    esac
     dir="$build/mutants/$name"
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
@@ -155,12 +186,6 @@ if [ "$run_mutants" -eq 1 ]; then
       continue
     fi
     sources=()
-    case "$file" in
-      rx_input*) top=tb_rx_input; bench="$root/tests/unit/tb_rx_input.sv"; list=("${input_sources[@]}")
-        length=-GCYCLES=400000 ;;
-      *) top=tb_rx_fifo; bench="$root/tests/unit/tb_rx_fifo.sv"; list=("${fifo_sources[@]}")
-        length=-GROUNDS=2 ;;
-    esac
     for source in "${list[@]}"; do
       if [ "$(basename "$source")" = "$file" ]; then
         sources+=("$dir/rtl/$file")
@@ -168,27 +193,41 @@ if [ "$run_mutants" -eq 1 ]; then
         sources+=("$source")
       fi
     done
-    if ! build_bench "$dir" "$top" "$length" \
+    if ! build_bench "$dir" "$top" "${settings[@]}" \
         "${common_sources[@]}" "${sources[@]}" "$bench"; then
       tail -5 "$dir/build.log"
       record 1 "mutant $name"
       continue
     fi
-    "$dir/tb" > "$dir/run.log" 2>&1
-    status=$?
-    if [ "$status" -ne 0 ] || grep -q "^FAIL" "$dir/run.log"; then
-      if grep -q -- "$expect" "$dir/run.log"; then
-        grep -E "FAIL|%Error" "$dir/run.log" | head -2 | sed 's/^/  /'
-        record 0 "mutant $name rejected"
+
+    # run the FIFO bench's mutants at every period, the input bench's once
+    for period in "${runs[@]}"; do
+      if [ -n "$period" ]; then
+        plusargs=(+rounds=2 "+rx_period_ps=$period")
+        at=" at rx_clk $period ps"
+        log="$dir/p$period/run.log"
       else
-        echo "  rejected, but without \"$expect\""
-        grep -E "FAIL|%Error" "$dir/run.log" | head -3 | sed 's/^/  /'
-        record 1 "mutant $name"
+        plusargs=()
+        at=""
+        log="$dir/run.log"
       fi
-    else
-      echo "  the bench passed the mutant"
-      record 1 "mutant $name"
-    fi
+      mkdir -p "$(dirname "$log")"
+      "$dir/tb" "${plusargs[@]}" > "$log" 2>&1
+      status=$?
+      if [ "$status" -ne 0 ] || grep -q "^FAIL" "$log"; then
+        if grep -q -- "$expect" "$log"; then
+          grep -E "FAIL|%Error" "$log" | head -2 | sed 's/^/  /'
+          record 0 "mutant $name rejected$at"
+        else
+          echo "  rejected$at, but without \"$expect\""
+          grep -E "FAIL|%Error" "$log" | head -3 | sed 's/^/  /'
+          record 1 "mutant $name$at"
+        fi
+      else
+        echo "  the bench passed the mutant$at"
+        record 1 "mutant $name$at"
+      fi
+    done
   done
 fi
 

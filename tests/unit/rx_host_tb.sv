@@ -6,39 +6,96 @@ module rx_host_tb;
   import rx_clocking_pkg::*;
 
   localparam int TAPS = 6;
-  localparam int RX_PERIOD = 680;
   localparam int HOST_PERIOD = 1000;
   localparam int AHB_PERIOD = 2500;
   localparam int SCAN_PERIOD = 10000;
   localparam int RESET_HOLD = 50000;
   localparam int TIMEOUT_CYCLES = 400;
 
-  // clocks, each with its own phase
+  // clocks, each from a random phase of the seed
+  int rx_period = 625;
+  int rx_phase;
+  int host_phase;
+  int ahb_phase;
+  int scan_phase;
+  bit clocks_started = 1'b0;
+
   logic rx_clk = 1'b0;
   logic host_clk = 1'b0;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
   logic scan_mode = 1'b0;
 
+  // An odd rx period is split into a high time one picosecond shorter than the low time
   initial begin
-    #113;
-    forever #(RX_PERIOD / 2) rx_clk = ~rx_clk;
+    wait (clocks_started);
+    #(rx_phase);
+    forever begin
+      rx_clk = 1'b1;
+      #(rx_period / 2);
+      rx_clk = 1'b0;
+      #(rx_period - rx_period / 2);
+    end
   end
 
   initial begin
-    #271;
+    wait (clocks_started);
+    #(host_phase);
     forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
   end
 
   initial begin
-    #587;
+    wait (clocks_started);
+    #(ahb_phase);
     forever #(AHB_PERIOD / 2) hclk = ~hclk;
   end
 
   initial begin
-    #1900;
+    wait (clocks_started);
+    #(scan_phase);
     forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
   end
+
+  function automatic int common_divisor(int a, int b);
+    return (b == 0) ? a : common_divisor(b, a % b);
+  endfunction
+
+  // whether any edge of one clock, rising or falling, meets an edge of the other
+  function automatic bit edges_meet(int phase_a, int period_a, int phase_b, int period_b);
+    int grid;
+    int edges_a [2];
+    int edges_b [2];
+    grid = common_divisor(period_a, period_b);
+    edges_a = '{phase_a, phase_a + period_a / 2};
+    edges_b = '{phase_b, phase_b + period_b / 2};
+    foreach (edges_a[i]) begin
+      foreach (edges_b[j]) begin
+        if ((edges_a[i] - edges_b[j]) % grid == 0) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Draw the phases again until no two clocks have an edge in the same time step
+  task automatic draw_phases();
+    int phases [4];
+    int periods [4];
+    bit meet;
+    periods = '{rx_period, HOST_PERIOD, AHB_PERIOD, SCAN_PERIOD};
+    do begin
+      foreach (phases[i]) phases[i] = $urandom_range(periods[i] - 1, 0);
+      meet = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          meet |= edges_meet(phases[i], periods[i], phases[j], periods[j]);
+        end
+      end
+    end while (meet);
+    rx_phase = phases[0];
+    host_phase = phases[1];
+    ahb_phase = phases[2];
+    scan_phase = phases[3];
+  endtask
 
   // resets and bus
   logic rx_rst_n = 1'b0;
@@ -283,6 +340,15 @@ module rx_host_tb;
       read_hits[key]++;
     end else begin
       read_hits[key] = 1;
+    end
+    return lane_memory[key];
+  endfunction
+
+  // A word as a port read would find it. Expected values use this, because a word that no
+  // access has touched yet is only made at its first port read.
+  function automatic logic [45:0] memory_word(int key);
+    if (!lane_memory.exists(key)) begin
+      lane_memory[key] = initial_word(key);
     end
     return lane_memory[key];
   endfunction
@@ -1416,7 +1482,7 @@ module rx_host_tb;
     end
     // a coefficient access opens the equalizer and control regions only
     edges = region_edges;
-    read_expect(coefficient_address(1, 1, 1, 1'b0), lane_memory[memory_key(0, 1, 1, 1)][31:0]);
+    read_expect(coefficient_address(1, 1, 1, 1'b0), memory_word(memory_key(0, 1, 1, 1))[31:0]);
     check(region_edges[REGION_EQUALIZER] > edges[REGION_EQUALIZER], "equalizer not opened for its port");
     check(region_edges[REGION_CONTROL] > edges[REGION_CONTROL], "control not opened for an access");
     check(region_edges[REGION_SLICER] == edges[REGION_SLICER], "slicer opened for an equalizer access");
@@ -1424,11 +1490,11 @@ module rx_host_tb;
     check(region_edges[REGION_INPUT] == edges[REGION_INPUT], "input opened for a memory access");
     // a held half opens control only
     edges = region_edges;
-    read_expect(coefficient_address(1, 1, 1, 1'b1), {18'd0, lane_memory[memory_key(0, 1, 1, 1)][45:32]});
+    read_expect(coefficient_address(1, 1, 1, 1'b1), {18'd0, memory_word(memory_key(0, 1, 1, 1))[45:32]});
     check(region_edges[REGION_EQUALIZER] == edges[REGION_EQUALIZER], "equalizer opened for a held half");
     // a table access opens the slicer region
     edges = region_edges;
-    read_expect(table_address(0, 0, 0), {11'd0, lane_memory[memory_key(1, 0, int'(SEL_TABLE), 0)][20:0]});
+    read_expect(table_address(0, 0, 0), {11'd0, memory_word(memory_key(1, 0, int'(SEL_TABLE), 0))[20:0]});
     check(region_edges[REGION_SLICER] > edges[REGION_SLICER], "slicer not opened for its port");
     check(region_edges[REGION_EQUALIZER] == edges[REGION_EQUALIZER], "equalizer opened for a table");
     // a register access opens input and control
@@ -1875,7 +1941,7 @@ module rx_host_tb;
         run_transfers();
         begin
           @(negedge hclk);
-          #(cycle * RX_PERIOD + $urandom_range(RX_PERIOD - 1, 0));
+          #(cycle * rx_period + $urandom_range(rx_period - 1, 0));
           rx_rst_n = 1'b0;
           #(RESET_HOLD);
           rx_rst_n = 1'b1;
@@ -2007,8 +2073,17 @@ module rx_host_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("rx_period_ps=%d", rx_period));
+    if (rx_period < 100 || rx_period > 5000) begin
+      $display("FAIL rx_clk period %0d ps is outside 100 to 5000 ps", rx_period);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $finish;
+    end
     void'($urandom(seed));
-    $display("host path bench, seed %0d", seed);
+    draw_phases();
+    clocks_started = 1'b1;
+    $display("host path bench, seed %0d, rx_clk %0d ps, phases rx_clk %0d ps, host_clk %0d ps, hclk %0d ps, scan_clk %0d ps",
+             seed, rx_period, rx_phase, host_phase, ahb_phase, scan_phase);
     drive_idle();
     model_reset();
     #(RESET_HOLD);

@@ -1,21 +1,29 @@
 // Packer, FIFO and FEC port testbench
+`timescale 1ps / 100fs
+
 module tb_rx_fifo;
 
-  parameter int SEED = 1;
-  parameter int ROUNDS = 6;
+  int seed = 1;
+  int rounds = 6;
 
   // Fixed pipeline figures of the packer
   // A word whose last bit enters in cycle c is decided at the edge ending cycle c+5,
   // and the macro write and the pointer publish follow one edge later.
   localparam int DECIDE_DELAY = 6;
 
-  // Synchronizer delays in picoseconds: the writer uses the read pointer as it was two
-  // rx periods before the decision edge, the reader the write pointer two host periods
-  // before its edge.
-  localparam longint RX_PERIOD = 680;
+  // Synchronizer delays: the writer uses the read pointer as it was two rx periods before
+  // the decision edge, the reader the write pointer as it was two host_clk edges before its
+  // edge.
   localparam longint HOST_PERIOD = 1000;
-  localparam longint RX_SEES = 2 * RX_PERIOD;
-  localparam longint HOST_SEES = 2 * HOST_PERIOD;
+  localparam int HOST_SEES = 2;
+  longint rx_period = 625;
+  longint rx_sees;
+
+  // host_clk cycles between the 1 ps stretches that walk its phase
+  localparam int STRETCH_CYCLES = 50;
+
+  // words lost to a write-side reset at their room check, each round
+  localparam int LOST_WORD_TRIALS = 16;
 
   logic        clk = 1'b0;
   logic        host_clk = 1'b0;
@@ -35,17 +43,66 @@ module tb_rx_fifo;
   logic        fec_valid;
   logic        fec_ready;
 
-  // rx clock from 340 ps, host clock from 137 ps, so no two edges meet
-  always #340 clk = ~clk;
+  // Clocks from random phases. rx_clk edges fall on whole picoseconds and host_clk edges
+  // half a picosecond past one, so host_clk never meets an rx_clk edge or a pin change of
+  // the bench. An odd rx period is split into a high time one picosecond shorter than the
+  // low time. One host_clk cycle in STRETCH_CYCLES is 1 ps longer, which walks the rising
+  // edge of host_clk across every picosecond of the rx_clk cycle during a run.
+  longint  rx_phase;
+  realtime host_phase;
+  realtime rx_rise = -1.0;
+  realtime host_rises [$];
+  realtime host_next_rise = 0.0;
+  bit      host_offset_seen [];
+  int      host_offsets = 0;
+  realtime all_offsets_at = -1.0;
+  bit      clocks_started = 1'b0;
+
   initial begin
-    #137;
+    wait (clocks_started);
+    #(rx_phase);
     forever begin
-      host_clk = 1'b1;
-      #500;
-      host_clk = 1'b0;
-      #500;
+      rx_rise = $realtime;
+      clk = 1'b1;
+      #(rx_period / 2);
+      clk = 1'b0;
+      #(rx_period - rx_period / 2);
     end
   end
+
+  initial begin
+    int      cycle;
+    int      offset;
+    realtime low;
+    wait (clocks_started);
+    #(host_phase);
+    cycle = 0;
+    forever begin
+      cycle++;
+      low = (cycle % STRETCH_CYCLES == 0) ? HOST_PERIOD / 2 + 1 : HOST_PERIOD / 2;
+      host_rises.push_back($realtime);
+      if (host_rises.size() > 8) void'(host_rises.pop_front());
+      host_next_rise = $realtime + HOST_PERIOD / 2 + low;
+      if (rx_rise >= 0.0) begin
+        offset = int'($floor($realtime - rx_rise));
+        if (!host_offset_seen[offset]) begin
+          host_offset_seen[offset] = 1'b1;
+          host_offsets++;
+          if (host_offsets == rx_period) all_offsets_at = $realtime;
+        end
+      end
+      host_clk = 1'b1;
+      #(HOST_PERIOD / 2);
+      host_clk = 1'b0;
+      #(low);
+    end
+  end
+
+  // rising edge of host_clk the given number of edges before the latest one
+  function automatic realtime host_rise_back(int edges);
+    if (host_rises.size() <= edges) return -1.0e15;
+    return host_rises[host_rises.size() - 1 - edges];
+  endfunction
 
   rx_packer u_packer (
     .clk          (clk),
@@ -104,7 +161,8 @@ module tb_rx_fifo;
   // Bench state
   typedef struct {
     logic [63:0] data;
-    longint      written;
+    int          index;
+    realtime     written;
   } fifo_word_t;
 
   typedef struct {
@@ -113,8 +171,8 @@ module tb_rx_fifo;
   } stream_word_t;
 
   typedef struct {
-    longint when;
-    int     value;
+    realtime when;
+    int      value;
   } pointer_event_t;
 
   int     errors = 0;
@@ -151,6 +209,8 @@ module tb_rx_fifo;
   bit     check_drain = 1'b0;
   int     drain_run = 0;
   int     drain_best = 0;
+  int     lost_words = 0;
+  int     lost_words_exposed = 0;
 
   // previous host cycle
   bit          prev_valid = 1'b0;
@@ -168,7 +228,7 @@ module tb_rx_fifo;
     if (!failures.exists(check)) failures[check] = 0;
     failures[check]++;
     if (failures[check] <= 5) begin
-      $display("FAIL %s at %0t ps: %s", check, $time, message);
+      $display("FAIL %s at %.1f ps: %s", check, $realtime, message);
     end
   endtask
 
@@ -179,7 +239,7 @@ module tb_rx_fifo;
     $display("failed checks:%s", line);
   endtask
 
-  function automatic int pointer_at(ref pointer_event_t events [$], input longint limit);
+  function automatic int pointer_at(ref pointer_event_t events [$], input realtime limit);
     int value;
     value = 0;
     foreach (events[i]) begin
@@ -190,6 +250,14 @@ module tb_rx_fifo;
     return value;
   endfunction
 
+  // a word of the model in a FIFO slot, written before a time
+  function automatic bit slot_written(logic [5:0] slot, realtime limit);
+    foreach (fifo_words[i]) begin
+      if (fifo_words[i].index % 64 == int'(slot) && fifo_words[i].written < limit) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int ones(logic [6:0] value);
     int count;
     count = 0;
@@ -198,7 +266,7 @@ module tb_rx_fifo;
   endfunction
 
   // Settle the word whose decision edge has just passed
-  task automatic resolve_words(longint edge_time);
+  task automatic resolve_words(realtime edge_time);
     stream_word_t word;
     bit lost;
     bit full;
@@ -225,7 +293,7 @@ module tb_rx_fifo;
       return;
     end
 
-    seen = pointer_at(rptr_events, edge_time - RX_SEES);
+    seen = pointer_at(rptr_events, edge_time - rx_sees);
     full = ((wptr_model - seen + 128) % 128) >= 64;
     if (word_dropped !== full) begin
       fail("drop", $sformatf("word_dropped %b, expected %b (write pointer %0d, read pointer seen %0d)",
@@ -242,11 +310,12 @@ module tb_rx_fifo;
 
     words_written++;
     if (check_stall) stall_written++;
-    wptr_model = (wptr_model + 1) % 128;
     entry.data = word.data;
-    entry.written = edge_time + RX_PERIOD;
+    entry.index = wptr_model;
+    entry.written = edge_time + rx_period;
+    wptr_model = (wptr_model + 1) % 128;
     fifo_words.push_back(entry);
-    wptr_events.push_back('{edge_time + RX_PERIOD, wptr_model});
+    wptr_events.push_back('{edge_time + rx_period, wptr_model});
   endtask
 
   // Bits of one rx cycle
@@ -303,14 +372,14 @@ module tb_rx_fifo;
 
   // rx side, one cycle at a time
   task automatic rx_step();
-    longint edge_time;
-    edge_time = $time - 1;
+    realtime edge_time;
+    edge_time = $realtime - 1;
     rx_cycle++;
 
     resolve_words(edge_time);
     if (rst_history.exists(rx_cycle - 1) && rst_history[rx_cycle - 1] && fifo_rst_history[rx_cycle - 1]) begin
       wptr_model = 0;
-      wptr_events.push_back('{edge_time + RX_PERIOD, 0});
+      wptr_events.push_back('{edge_time + rx_period, 0});
     end
     if (!(rst_history.exists(rx_cycle - 2) && rst_history[rx_cycle - 2]
           && fifo_rst_history[rx_cycle - 2]) && ones(wptr_gray ^ prev_wptr_gray) > 1) begin
@@ -327,17 +396,17 @@ module tb_rx_fifo;
 
   // Host side, one cycle at a time
   task automatic host_step();
-    longint edge_time;
+    realtime edge_time;
     fifo_word_t head;
     bit ready;
-    edge_time = $time - 1;
+    edge_time = $realtime - 1;
     host_cycle++;
 
-    // the reset edge adopts the write pointer seen two periods before
+    // the reset edge adopts the write pointer seen two edges before
     if (prev_host_rst) begin
-      rptr_model = pointer_at(wptr_events, edge_time - HOST_SEES);
+      rptr_model = pointer_at(wptr_events, host_rise_back(HOST_SEES));
       rptr_events.push_back('{edge_time, rptr_model});
-      while (fifo_words.size() > 0 && fifo_words[0].written < edge_time - HOST_SEES) begin
+      while (fifo_words.size() > 0 && fifo_words[0].written < host_rise_back(HOST_SEES)) begin
         void'(fifo_words.pop_front());
         words_discarded++;
       end
@@ -356,14 +425,22 @@ module tb_rx_fifo;
       end
     end
 
-    if (fec_valid && (fifo_words.size() == 0 || fifo_words[0].written > edge_time)) begin
+    // a written word reaches the head five host edges after the first edge that sees it,
+    // and never sooner
+    if (fec_valid && (fifo_words.size() == 0 || fifo_words[0].written > host_rise_back(5))) begin
       fail("phantom", "fec_valid with no word written");
     end
-
-    // a written word reaches the head five host edges after the first edge that sees it
     if (!fec_valid && !prev_host_rst && fifo_words.size() > 0
-        && fifo_words[0].written < edge_time - 5 * HOST_PERIOD) begin
-      fail("late", $sformatf("head word written at %0t ps not presented", fifo_words[0].written));
+        && fifo_words[0].written < host_rise_back(5)) begin
+      fail("late", $sformatf("head word written at %.1f ps not presented", fifo_words[0].written));
+    end
+
+    // A read issued at this edge rests on the write pointer as it was two edges before, so
+    // its slot must hold a word written by then. A pointer published early or for a lost
+    // word would otherwise show only as a data mismatch, or not at all.
+    if (fifo_ren === 1'b1 && !slot_written(fifo_raddr, host_rise_back(HOST_SEES))) begin
+      fail("phantom", $sformatf("read of slot %0d on a write pointer seen before its word was written",
+                                fifo_raddr));
     end
 
     ready = ($urandom_range(1, 100) <= ready_percent);
@@ -390,7 +467,7 @@ module tb_rx_fifo;
       end
       words_popped++;
       rptr_model = (rptr_model + 1) % 128;
-      rptr_events.push_back('{edge_time + HOST_PERIOD, rptr_model});
+      rptr_events.push_back('{host_next_rise, rptr_model});
     end
 
     prev_valid = fec_valid;
@@ -449,6 +526,59 @@ module tb_rx_fifo;
     if (rx_side) rx_pin_reset = 1'b0; else host_pin_reset = 1'b0;
   endtask
 
+  // Lose one word to a write-side reset over its room check, with the reader idle. The
+  // write pointer must not move for the lost word. If it moved for one rx_clk cycle, a
+  // host_clk edge in that cycle would send the idle reader to a stale slot, so such edges
+  // are counted. The steps wake 2 ps after an rx_clk edge, once rx_step has counted the
+  // cycle.
+  task automatic lose_word_at_check();
+    longint  decide_cycle;
+    int      lead;
+    realtime decide_edge;
+    bit      idle;
+    bit      exposed;
+
+    // drain, then send bits until one word completes
+    input_mode = 0;
+    ready_percent = 100;
+    run_rx(32);
+    input_mode = 1;
+    do begin
+      @(posedge clk);
+      #2;
+    end while (completed.size() == 0);
+    input_mode = 0;
+
+    // hold fifo_rst from a random cycle up to the word's decision edge
+    decide_cycle = completed[0].last_cycle + DECIDE_DELAY;
+    lead = $urandom_range(0, 4);
+    while (rx_cycle < decide_cycle - 1 - lead) begin
+      @(posedge clk);
+      #2;
+    end
+    force_fifo_rst = 1'b1;
+    while (rx_cycle < decide_cycle) begin
+      @(posedge clk);
+      #2;
+    end
+    decide_edge = $realtime - 2;
+    idle = (fifo_words.size() == 0) && (fec_valid === 1'b0);
+
+    // release it a few cycles later
+    repeat ($urandom_range(1, 5)) @(posedge clk);
+    #2;
+    force_fifo_rst = 1'b0;
+
+    // count the loss when a host_clk edge fell in the rx_clk cycle after the decision
+    exposed = 1'b0;
+    foreach (host_rises[i]) begin
+      if (host_rises[i] > decide_edge && host_rises[i] < decide_edge + rx_period) exposed = 1'b1;
+    end
+    lost_words++;
+    if (idle && exposed) lost_words_exposed++;
+    run_rx(20);
+  endtask
+
   task automatic report(string phase);
     $display("tb_rx_fifo: %-22s completed %0d written %0d full-dropped %0d reset-dropped %0d popped %0d discarded %0d errors %0d",
              phase, words_completed, words_written, words_full_dropped, words_reset_dropped,
@@ -458,13 +588,27 @@ module tb_rx_fifo;
   int rates [4] = '{100, 70, 40, 15};
 
   initial begin
-    void'($urandom(SEED));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("rx_period_ps=%d", rx_period));
+    if (rx_period < 100 || rx_period > 5000) begin
+      $display("FAIL tb_rx_fifo: rx_clk period %0d ps is outside 100 to 5000 ps", rx_period);
+      $finish;
+    end
+    rx_sees = 2 * rx_period;
+    host_offset_seen = new[rx_period];
+    void'($urandom(seed));
+    rx_phase = $urandom_range(rx_period - 1, 0);
+    host_phase = $urandom_range(HOST_PERIOD - 1, 0) + 0.5;
+    $display("tb_rx_fifo: seed %0d, rx_clk %0d ps, phases rx_clk %0d ps, host_clk %.1f ps, host_clk 1 ps longer every %0d cycles",
+             seed, rx_period, rx_phase, host_phase, STRETCH_CYCLES);
+    clocks_started = 1'b1;
     #50000;
     rx_pin_reset = 1'b0;
     host_pin_reset = 1'b0;
     run_rx(20);
 
-    for (int round = 0; round < ROUNDS; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       // random traffic at several drain rates
       foreach (rates[i]) begin
         ready_percent = rates[i];
@@ -507,6 +651,10 @@ module tb_rx_fifo;
       end
       wait_empty();
       report("drain and empty");
+
+      // words lost at their room check with the reader idle
+      repeat (LOST_WORD_TRIALS) lose_word_at_check();
+      report("lost at room check");
 
       // packer reset alone
       input_mode = 2;
@@ -560,8 +708,24 @@ module tb_rx_fifo;
 
     wait_empty();
     report("end");
+    if (host_offsets == rx_period) begin
+      $display("tb_rx_fifo: host_clk rose at every one of the %0d picoseconds of the rx_clk cycle by %.2f us",
+               rx_period, all_offsets_at / 1.0e6);
+    end else begin
+      $display("tb_rx_fifo: host_clk rose at %0d of the %0d picoseconds of the rx_clk cycle",
+               host_offsets, rx_period);
+    end
+    $display("tb_rx_fifo: %0d of %0d words lost at their room check had a host_clk edge in the next rx_clk cycle",
+             lost_words_exposed, lost_words);
     if (words_full_dropped == 0 || words_reset_dropped == 0 || words_discarded == 0) begin
       fail("coverage", "a case was not reached");
+    end
+    if (host_offsets < rx_period) begin
+      fail("coverage", $sformatf("host_clk met only %0d of %0d rx_clk phases", host_offsets, rx_period));
+    end
+    if (lost_words_exposed < rounds) begin
+      fail("coverage", $sformatf("only %0d words lost at their room check were open to a host_clk edge",
+                                 lost_words_exposed));
     end
     if (errors == 0) begin
       $display("PASS tb_rx_fifo");

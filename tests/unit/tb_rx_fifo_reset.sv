@@ -4,14 +4,13 @@
 module tb_rx_fifo_reset;
   import rx_clocking_pkg::*;
 
-  localparam realtime RX_PERIOD = 680.0;
   localparam realtime HOST_PERIOD = 1000.0;
   localparam realtime HCLK_PERIOD = 2500.0;
 
   // Minimum reset length of the interface document
   localparam realtime RESET_LENGTH = 40000.0;
 
-  // Allowance for the host_clk cycles stretched by 2 ps
+  // Allowance for the host_clk cycles stretched by 1 ps
   localparam realtime MARGIN = 50.0;
 
   // A word whose last bit is taken at a packer edge is checked for room five edges later
@@ -51,6 +50,8 @@ module tb_rx_fifo_reset;
 
   int seed = 1;
   int case_limit = 0;
+  int rx_period_ps = 625;
+  realtime rx_period;
   bit jitter_on = 1'b1;
 
   // Clocks
@@ -194,20 +195,27 @@ module tb_rx_fifo_reset;
     .slicer_rdata ('0)
   );
 
-  // Clocks with random phases. rx_clk edges fall on even picoseconds and host_clk edges on
-  // odd ones, so the two never meet in one time step. host_clk stretches one cycle in 50
-  // by 2 ps, which walks its phase across rx_clk over the run.
+  // Clocks with random phases. rx_clk edges fall on whole picoseconds, hclk edges 0.4 ps and
+  // host_clk edges 0.5 ps past one, so no two clocks meet in a time step. An odd rx_clk
+  // period is split into a high time one picosecond shorter than the low time. host_clk
+  // stretches one cycle in 50 by 1 ps, which walks its phase across every picosecond of the
+  // rx_clk cycle within a few microseconds at either period.
   realtime rx_phase;
   realtime host_phase;
+  realtime hclk_phase;
+  realtime rx_rise = -1.0;
 
   initial begin
+    realtime high;
     wait (clocks_started);
+    high = $floor(rx_period / 2);
     #(rx_phase);
     forever begin
       rx_clk = 1'b1;
-      #(RX_PERIOD / 2);
+      rx_rise = $realtime;
+      #(high);
       rx_clk = 1'b0;
-      #(RX_PERIOD / 2);
+      #(rx_period - high);
     end
   end
 
@@ -222,15 +230,29 @@ module tb_rx_fifo_reset;
       host_clk = 1'b0;
       #(HOST_PERIOD / 2);
       cycle++;
-      if (cycle % 50 == 0) #2;
+      if (cycle % 50 == 0) #1;
     end
   end
 
   initial begin
     wait (clocks_started);
-    #(HCLK_PERIOD / 3);
+    #(hclk_phase);
     forever #(HCLK_PERIOD / 2) hclk = ~hclk;
   end
+
+  // Picoseconds of the rx_clk cycle at which host_clk rose
+  bit host_offset_seen [];
+
+  always @(posedge host_clk) begin
+    if (rx_rise >= 0.0) host_offset_seen[int'($floor($realtime - rx_rise))] = 1'b1;
+  end
+
+  function automatic int host_offsets();
+    int count;
+    count = 0;
+    foreach (host_offset_seen[i]) count += int'(host_offset_seen[i]);
+    return count;
+  endfunction
 
   // Failures and counts
   int     errors = 0;
@@ -290,7 +312,7 @@ module tb_rx_fifo_reset;
 
   always @(posedge region_clk[REGION_SLICER]) begin
     logic [6:0] taken;
-    if (jitter_on && $realtime - rptr_changed < RX_PERIOD) begin
+    if (jitter_on && $realtime - rptr_changed < rx_period) begin
       taken = late_mix(RPTR_STREAM, rptr_before, rptr_gray);
       if (taken != rptr_before && taken != rptr_gray) begin
         torn_use_edges.push_back(packer_edge + 3);
@@ -357,7 +379,7 @@ module tb_rx_fifo_reset;
 
   always @(posedge clk_free) begin
     logic [6:0] taken;
-    if (jitter_on && $realtime - host_copy_changed < RX_PERIOD) begin
+    if (jitter_on && $realtime - host_copy_changed < rx_period) begin
       taken = late_mix(HOST_COPY_STREAM, {6'd0, host_copy_before}, {6'd0, u_clocking.u_host_to_rx.d});
       #0.2;
       force u_clocking.u_host_to_rx.stage1 = taken[0];
@@ -756,9 +778,10 @@ module tb_rx_fifo_reset;
     join_none
   endtask
 
-  // Pins move half a picosecond off the grid, so they never meet a clock edge
+  // Pins move 0.9 ps past a whole picosecond, so they never meet a clock edge or fall between
+  // an edge and the bench's look at it 0.3 ps later
   function automatic realtime off_grid(realtime t);
-    return $floor(t) + 0.5;
+    return $floor(t) + 0.9;
   endfunction
 
   task automatic reset_pulse(bit rx_side, realtime start);
@@ -770,13 +793,13 @@ module tb_rx_fifo_reset;
     event_entry.asserted = $realtime;
     event_entry.released = $realtime + RESET_LENGTH;
     if (rx_side) begin
-      event_entry.port_low_from = event_entry.asserted + 3 * RX_PERIOD + 4 * HOST_PERIOD + MARGIN;
-      event_entry.frozen_from = event_entry.asserted + 3 * RX_PERIOD + MARGIN;
-      event_entry.leave_by = event_entry.released + 3 * RX_PERIOD + MARGIN;
+      event_entry.port_low_from = event_entry.asserted + 3 * rx_period + 4 * HOST_PERIOD + MARGIN;
+      event_entry.frozen_from = event_entry.asserted + 3 * rx_period + MARGIN;
+      event_entry.leave_by = event_entry.released + 3 * rx_period + MARGIN;
     end else begin
       event_entry.port_low_from = event_entry.asserted + 3 * HOST_PERIOD + MARGIN;
-      event_entry.frozen_from = event_entry.asserted + 2 * HOST_PERIOD + 4 * RX_PERIOD + MARGIN;
-      event_entry.leave_by = event_entry.released + 2 * HOST_PERIOD + 4 * RX_PERIOD + MARGIN;
+      event_entry.frozen_from = event_entry.asserted + 2 * HOST_PERIOD + 4 * rx_period + MARGIN;
+      event_entry.leave_by = event_entry.released + 2 * HOST_PERIOD + 4 * rx_period + MARGIN;
     end
     event_entry.popped_after = 1'b0;
     events.push_back(event_entry);
@@ -801,7 +824,7 @@ module tb_rx_fifo_reset;
     count = 0;
     foreach (settled[i]) begin
       if (settled[i].decided < t) begin
-        if (settled[i].lost ? (t <= settled[i].lost_until) : (settled[i].popped > t - 4 * RX_PERIOD)) count++;
+        if (settled[i].lost ? (t <= settled[i].lost_until) : (settled[i].popped > t - 4 * rx_period)) count++;
       end
     end
     foreach (expected[i]) begin
@@ -881,7 +904,7 @@ module tb_rx_fifo_reset;
       RX_THEN_HOST_CYCLE: return "rx, host 1 ns later";
       RX_THEN_HOST_HALF: return "rx, host 20 ns later";
       RX_THEN_HOST_LATE: return "rx, host 39 ns later";
-      HOST_THEN_RX_CYCLE: return "host, rx 0.68 ns later";
+      HOST_THEN_RX_CYCLE: return $sformatf("host, rx %.3f ns later", rx_period / 1000.0);
       HOST_THEN_RX_HALF: return "host, rx 20 ns later";
       default: return "host, rx 39 ns later";
     endcase
@@ -903,12 +926,12 @@ module tb_rx_fifo_reset;
 
     // first reset edge in the chosen cycle of a pointer crossing
     wait_transfer(pop_side);
-    unit = (offset_index < RX_OFFSETS) ? RX_PERIOD : HOST_PERIOD;
+    unit = (offset_index < RX_OFFSETS) ? rx_period : HOST_PERIOD;
     cycles = (offset_index < RX_OFFSETS) ? offset_index : offset_index - RX_OFFSETS;
     start = off_grid($realtime + cycles * unit + random_range(MAIN_STREAM, 0, int'(unit) - 1));
     case (kind)
       RX_THEN_HOST_CYCLE: second = HOST_PERIOD;
-      HOST_THEN_RX_CYCLE: second = RX_PERIOD;
+      HOST_THEN_RX_CYCLE: second = rx_period;
       RX_THEN_HOST_HALF, HOST_THEN_RX_HALF: second = 20000.0;
       default: second = 39000.0;
     endcase
@@ -958,14 +981,23 @@ module tb_rx_fifo_reset;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%d", case_limit));
     if ($test$plusargs("no_jitter")) jitter_on = 1'b0;
+    void'($value$plusargs("rx_period_ps=%d", rx_period_ps));
+    if (rx_period_ps < 100 || rx_period_ps > 5000) begin
+      $display("tb_rx_fifo_reset: FAIL, rx_clk period %0d ps is outside 100 to 5000 ps", rx_period_ps);
+      $error("tb_rx_fifo_reset failed");
+      $finish;
+    end
+    rx_period = rx_period_ps;
+    host_offset_seen = new[rx_period_ps];
     for (int i = 0; i < STREAMS; i++) begin
       random_state[i] = 64'h9E37_79B9_7F4A_7C15 * word64_t'(seed * STREAMS + i + 1);
       void'(next_random(i));
     end
-    rx_phase = 2.0 * random_range(MAIN_STREAM, 0, 339);
-    host_phase = 2.0 * random_range(MAIN_STREAM, 0, 499) + 1.0;
-    $display("tb_rx_fifo_reset: seed %0d, rx_clk phase %.0f ps, host_clk phase %.0f ps, late sampling %s",
-             seed, rx_phase, host_phase, jitter_on ? "on" : "off");
+    rx_phase = random_range(MAIN_STREAM, 0, rx_period_ps - 1);
+    host_phase = random_range(MAIN_STREAM, 0, int'(HOST_PERIOD) - 1) + 0.5;
+    hclk_phase = random_range(MAIN_STREAM, 0, int'(HCLK_PERIOD) - 1) + 0.4;
+    $display("tb_rx_fifo_reset: seed %0d, rx_clk %0d ps, phases rx_clk %.1f ps, host_clk %.1f ps, hclk %.1f ps, late sampling %s",
+             seed, rx_period_ps, rx_phase, host_phase, hclk_phase, jitter_on ? "on" : "off");
     clocks_started = 1'b1;
 
     // power-up: every reset held for the minimum
@@ -1019,7 +1051,12 @@ module tb_rx_fifo_reset;
              torn_host_alone, torn_taken);
     $display("tb_rx_fifo_reset: writes in the first cycle after the write side's reset %0d, reads in the first cycle %0d",
              first_cycle_writes, first_cycle_reads);
+    $display("tb_rx_fifo_reset: host_clk rose at %0d of the %0d picoseconds of the rx_clk cycle",
+             host_offsets(), rx_period_ps);
     if (case_limit == 0) begin
+      if (host_offsets() < rx_period_ps) begin
+        fail("coverage", $sformatf("host_clk met only %0d of %0d rx_clk phases", host_offsets(), rx_period_ps));
+      end
       if (full_at_reset == 0 || gray_jumps == 0 || words_counted == 0 || words_lost == 0 || first_cycle_writes == 0
           || (jitter_on && torn_samples == 0)) begin
         fail("coverage", "a case of the sweep was not reached");
