@@ -32,9 +32,8 @@ def main():
 
     # Build the grade's file from the source
     text = grade_design(args.source, args.grade)
-    source_period = json.loads(args.source.read_text())["clocks"][0]["period_ns"]
-    if out == args.source and abs(source_period * 1000 - args.grade) > 1e-6:
-        raise SystemExit(f"design_grade: FAIL {args.source} is the source and gives {source_period} ns, not the grade's {args.grade} ps")
+    if out == args.source:
+        raise SystemExit(f"design_grade: FAIL {args.source} is the source; name another grade or file")
 
     # Compare, or write
     if args.check:
