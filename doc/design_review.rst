@@ -304,3 +304,135 @@ simulation of release 1.1, not by a review.
        rebuilt netlists of 1.0, and the two faults of the sign-off
        configuration (see the run record "Gate-level simulation from random
        starts")
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.6 GHz grade on the same layout. The plan of the job
+was reviewed before the work by a reviewer with no part in it, given the
+requirements, the locked limits and the lane's specification, constraints
+and sign-off configuration, who worked concrete cases through it. Rows 22
+to 26 are those findings. The budget step found no register path that
+misses at 625 ps (run record "Speed grade budget"), so the RTL is unchanged
+from release 1.2 and there was no plan of RTL changes to review. The changes
+are in the constraints, the design files, the benches' periods and the
+flow's repair settings. Rows 27 and 28 come from the budget step itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The period is in the design file and the bench scripts too. A whole
+       run at 625 ps with the design file at 680 ps runs the power workload
+       8.8% slow against the SDC and fails power, and the reverse breaks
+       the 680 ps run.
+     - high
+     - One grade variable (make's ``GRADE``, sign-off's ``grade``) sets the
+       SDC's period and its derived bounds, the design file
+       (``design_625.json`` or ``design_680.json``, the second made from the
+       first by ``scripts/design_grade.py``) and the bench's period (624 ps
+       in the 625 ps grade, see row 29).
+       ``make design-grades`` compares the two files and fails on a bad
+       copy.
+     - Sign-off's power and ir at both grades on one build (run record
+       "Sign-off of release 2.0")
+   * - 23
+     - Added latency ahead of the equalizer breaks the four-entry tail queue
+       (2-bit tag). The last tone of symbol s takes its tail entry about 2
+       cycles before symbol s + 4 writes it, so one more transform stage
+       (about 6 cycles) gives tones 28 to 31 the tail terms of s + 4.
+     - high
+     - Every latency bound is listed with its slack in the specification
+       (Latency bounds). No stage was added, so the queue stays at four
+       entries and every bound keeps its slack.
+     - Lane bench workload with tail terms, bit-exact to the model, at
+       625 ps and 680 ps, and the RTL's queue assertions
+   * - 24
+     - The freeze rule of 5% cannot be met at placement on ideal clocks. The
+       ADC falling-edge capture reads about -48 ps at 625 ps, which no RTL
+       change moves, because it closes only with the tree's insertion at the
+       capture flops.
+     - medium
+     - The freeze is judged on register paths at SS (at least -31 ps), and
+       the ADC ports after the tree at SS and FF.
+     - Placed timing in the run record "Speed grade budget" (register
+       paths +0.0 ps, ADC -65.8 ps on ideal clocks), and sign-off's slack
+       on ``adc_*`` at SS and FF
+   * - 25
+     - Sign-off's record check holds the main figures within 2% of
+       ``runs/signoff.csv``, which holds release 1.2's figures at 680 ps, so
+       a first whole run at 625 ps without ``--record`` fails.
+     - medium
+     - A whole run with ``--record`` first, its record committed, then
+       ``--release`` on the same build. The figures at 680 ps come from
+       ``--only`` runs and have a run record of their own.
+     - The release runs of 2.0
+   * - 26
+     - At 625 ps, 2.5 ns is exactly four rx_clk cycles, so the lane bench's
+       hclk edges fall at one rx_clk phase and its reset sweep covers one
+       rx_clk cycle in four of each transfer. The unit benches that sweep
+       phases fixed rx_clk at 680 ps.
+     - medium
+     - The FIFO reset, FIFO and host path unit benches take the period and
+       start each clock at a random phase, and run at both grades. The
+       verification document states the lane bench's phase coverage at
+       625 ps.
+     - ``make unit`` at both grades in continuous integration
+   * - 27
+     - Synthesis at 625 ps gives 6,048 more cells and 457 more inverters
+       than at 680 ps, which breaks the ceilings of 22,965 inverters and
+       146,000 placed cells.
+     - medium
+     - Synthesis targets 680 ps in both grades, and layout closes 625 ps.
+     - Synthesis and placement in the run record "Speed grade budget"
+   * - 28
+     - Setup repair in LVT alone closes 625 ps after the tree by adding about
+       5,600 cells, 146,464 in all after the ECO.
+     - medium
+     - Setup repair after the tree and on the global routes may use SLVT
+       data cells, under the specification's 25%.
+     - The three flows in the run record "Speed grade budget", and the
+       SLVT share of ``make check-route``
+
+The first whole sign-off run at 625 ps added row 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 29
+     - With the bench at exactly 625 ps the workload's throughput reads
+       36.06 cycles a symbol and sign-off's goal of 36 fails. Eight rx_clk
+       cycles are five host_clk cycles, and the bench's regression of FEC
+       arrival times, over about three symbols a bit-phase class, aliases
+       with the host_clk grid. The same workload reads 36.00 at 620, 624,
+       626, 630, 640 to 670 and 680 ps.
+     - medium (a figure of the locked bench, not of the lane)
+     - The 625 ps design file runs the bench at 624 ps (``period_ns``),
+       0.16% faster than the constraints and within sign-off's 1%, with
+       ``target_ns`` at 625 ps.
+     - The whole sign-off runs of release 2.0 (run record "Sign-off of
+       release 2.0")
+
+Lesser points of the review were settled in the specification: the FIFO
+reset copy's lead of 250 ps, the gate enable margin of about 325 ps and the
+ADC half-cycle path of 312.5 ps (Period budget), the ADC input delay that
+hold needs at 380 ps of insertion (ADC capture), and the hold-buffer rule
+against the ceiling of 2,200 hold cells (Hold buffers). The locked memory
+powers are for 1.47 GHz, so the power and drop figures at 1.6 GHz add the
+memories' shortfall as an estimate of their own. The faults' patches still
+apply, because the RTL is unchanged. The duplicated ``set_dont_use`` of the
+clock cells in the tree stage is removed. Barring the clock inverters from
+data repair cost about 3,000 placed cells, so it is not applied (row 28's
+run record).

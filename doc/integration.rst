@@ -2,14 +2,52 @@ Gwydir-RX lane integration
 ==========================
 
 The receive lane ``rx_lane`` is one flat ASAP7 block. It takes eight ADC
-samples a cycle on rx_clk (1.47 GHz), demodulates one DMT stream and sends the
-packed bits to an FEC decoder on host_clk, while software reaches it over an
-AHB-Lite slave on hclk. Your chip places four lanes, each fed by a separate
-ADC with its rx_clk. The ports and registers are given in the Gwydir-RX lane
-interface document and the function in the Gwydir-RX receive lane
-specification. The figures below are those of the build of commit 4438b95,
-release 1.2, which is signed off (see its release note). Release 1.0's
-figures stand in its own release note and in these notes at commit fbd857e.
+samples a cycle on rx_clk (1.6 GHz, or 1.47 GHz in the specification's
+grade), demodulates one DMT stream and sends the packed bits to an FEC
+decoder on host_clk, while software reaches it over an AHB-Lite slave on
+hclk. Your chip places four lanes, each fed by a separate ADC with its
+rx_clk. The ports and registers are given in the Gwydir-RX lane interface
+document and the function in the Gwydir-RX receive lane specification. The
+figures below are those of the build of commit 79e9e1e, release 2.0, from
+its whole sign-off run at 625 ps and its timing, power and drop at 680 ps
+(see its release note). Release 1.2's figures stand in its own release note
+and in these notes at commit 04ec434, and release 1.0's at commit fbd857e.
+
+Speed grades
+------------
+
+One layout serves both grades. Only the period of rx_clk differs; host_clk
+stays at 1 ns, hclk at 2.5 ns and scan_clk at 10 ns, and the lane's latencies
+in cycles, its throughput of one symbol in 36 cycles and its function are
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 GHz (625 ps)
+     - 1.47 GHz (680 ps)
+   * - symbol rate
+     - 44.4 M symbols/s
+     - 40.8 M symbols/s
+   * - worst setup, func at SS
+     - +19.9 ps
+     - +74.9 ps
+   * - worst hold at FF, func and shift
+     - +1.8 ps, +3.3 ps
+     - +1.8 ps, +3.3 ps
+   * - power on the workload (estimate)
+     - 158.1 mW, and about 2.6 mW more in the memories (see below)
+     - 154.1 mW
+   * - static drop, VDD and VSS (estimate)
+     - VDD 1.66%, VSS 2.15%
+     - VDD 1.64%, VSS 2.11%
+
+``make views`` writes the hand-off views of the 625 ps grade. For the
+680 ps grade, read the same views with ``constraints/rx_lane_func.sdc`` and
+``RX_PERIOD_PS`` set to 680, which is how sign-off timed the figures above.
+``GRADE=680`` for make builds and closes a layout of its own at 680 ps,
+which is not the released one.
 
 Outline
 -------
@@ -17,7 +55,7 @@ Outline
 The die is 281.232 x 175.770 um (49,432 um2), 1.6 times as wide as it is
 high. The core is 276.912 x 173.070 um, 641 rows of 5,128 sites, and has the
 same ratio. It was sized for 61.97% utilization at the RTL freeze and is fixed
-from then on, whatever the netlist. Releases 1.1 and 1.2 fill 55.34% of it at the
+from then on, whatever the netlist. Releases 1.1 to 2.0 fill 55.34% of it at the
 floorplan, before the spare cells are placed. The core stands 2.160 um in from the west
 and east edges of the die and 1.350 um (five rows) in from the north and
 south edges.
@@ -104,7 +142,7 @@ the pads in these places from the lane's lower left die corner:
      - 45
 
 The feed points are written from the final DEF by ``make bump-sources``; the
-builds of commits e46957a, 9e41266, 8f07586 and 4438b95 give the same points. Place each lane with a VDD pad centre 12.5 um east and
+builds of commits e46957a, 9e41266, 8f07586, 4438b95 and 79e9e1e give the same points. Place each lane with a VDD pad centre 12.5 um east and
 12.5 um north of its lower left corner. A lane pitch that is a multiple of
 50 um, such as 300 um, keeps all four lanes on that alignment. Any other
 alignment moves the feed points and needs a new drop run.
@@ -122,18 +160,21 @@ the rest, at the load of all four lanes.
      - Worst point
      - Left for the chip
    * - VDD
-     - 1.64% (11.5 mV)
+     - 1.66% (11.6 mV)
      - a coefficient memory of tone lane 2, at (141.3, 79.8) um
-     - 1.36% (9.5 mV)
+     - 1.34% (9.4 mV)
    * - VSS
-     - 2.12% (14.8 mV)
+     - 2.15% (15.0 mV)
      - a tone-state memory of tone lane 0, at (163.7, 16.4) um
-     - 0.88% (6.2 mV)
+     - 0.85% (6.0 mV)
 
 These figures come from the drop analysis of the whole sign-off run of
-commit 4438b95, with the feed points above and the lane drawing 153.5 mW on
-the workload (about 219 mA at 0.7 V). They are estimates, because the
-memories' power is the specification's. The worst points lie at memories between pads. VSS has fewer pads over the lane
+commit 79e9e1e at 625 ps, with the feed points above and the lane drawing
+158.1 mW on the workload (about 226 mA at 0.7 V). They are estimates,
+because the memories' power is the specification's for 1.47 GHz. At 1.6 GHz
+the memories draw about 2.6 mW more (29.6 mW scaled by 680/625), which raises
+each drop by about 1.6% of its value (the drop scaled by the total power),
+to VDD 1.69% and VSS 2.18% as an estimate of its own. The worst points lie at memories between pads. VSS has fewer pads over the lane
 than VDD, which leaves it the smaller share for the chip.
 
 Clocks
@@ -154,38 +195,39 @@ rx_clk so that the three trees clock together in shift.
      - Mean latency at the registers, FF
      - What your top balances to it
    * - rx_clk
-     - 680 ps
+     - 625 ps (680 ps)
      - 20 ps, 8 ps
-     - 260.0 ps; 293.4 ps to the latest sink, skew 47.3 ps (setup) and 54.3 ps (hold)
-     - 173.4 ps; 200.8 ps to the latest sink
+     - 260.4 ps; 293.4 ps to the latest sink, skew 43.0 ps (setup) and 52.8 ps (hold)
+     - 176.0 ps; 204.2 ps to the latest sink
      - nothing inside the lane (route it with its ADC bus)
    * - host_clk
      - 1 ns
      - 30 ps, 8 ps
-     - 247.0 ps
-     - 149.6 ps
+     - 246.7 ps
+     - 149.8 ps
      - the host_clk flops of the FEC decoder
    * - hclk
      - 2.5 ns
      - 75 ps, 8 ps
-     - 249.6 ps
-     - 155.0 ps
+     - 238.6 ps
+     - 150.2 ps
      - the hclk flops of the bus fabric
    * - scan_clk
      - 10 ns
      - 75 ps, 8 ps
-     - 386.9 ps, in shift
-     - 244.0 ps, in shift
+     - 372.2 ps, in shift
+     - 237.2 ps, in shift
      - whatever drives ``scan_in`` and ``scan_en`` and takes ``scan_out``
 
 The mean latencies are those of the port budget items of the whole sign-off
-run of commit 4438b95, from each clock's pin to the mean arrival at the
-registers of its ports, on extracted wires with the 5% derates. The latest
-sink and the skew of rx_clk come from the trunk report on the same build
-(see the run record "rx_clk skew with 5% OCV"). The skew is that between
-registers joined by a path, with path pessimism removed and without the
-uncertainty. Sign-off's own ``clock_skew_ns`` (69.4 ps) is the spread of
-scan_clk over all three trees in shift at FF, not a figure of rx_clk.
+run of commit 79e9e1e, from each clock's pin to the mean arrival at the
+registers of its ports, on extracted wires with the 5% derates. They are the
+same in both grades. The latest sink and the skew of rx_clk come from the
+trunk report on the same build (see the run records "rx_clk skew with 5%
+OCV" and "Speed grade budget"). The skew is that between registers joined by
+a path, with path pessimism removed and without the uncertainty. Sign-off's
+own ``clock_skew_ns`` (64.3 ps) is the spread of scan_clk over all three
+trees in shift at FF, not a figure of rx_clk.
 
 rx_clk comes with the ADC data, and the ADC budget counts from the rx_clk edge
 at the lane's pin. The lane absorbs its insertion delay, so you balance
@@ -235,7 +277,8 @@ lane's edge.
      - the mean arrival of hclk
    * - ``rx_rst_n``, ``host_rst_n``, ``hresetn``
      - func
-     - 680 ps from the pin to the first synchronizer flop, hold not checked
+     - one rx_clk period (625 ps or 680 ps) from the pin to the first
+       synchronizer flop, hold not checked
      - no clock
    * - ``scan_in``, ``scan_en``
      - shift
@@ -372,7 +415,7 @@ outputs blocked. At-speed capture is not timed.
      - inverted
 
 The chains are those that ``make scan-shift-routed`` traced on the routed
-layout of commit 4438b95 and shifted through its final netlist in the
+layout of commit 79e9e1e and shifted through its final netlist in the
 simulator: all 16 chains passed. The two
 lock-up latches of chain 15 stand where it changes clock tree.
 
@@ -393,7 +436,7 @@ patterns.
 Spare cells
 -----------
 
-The lane carries 172 clusters of spare cells (2,236 cells, 1.5% of the
+The lane carries 169 clusters of spare cells (2,197 cells, 1.6% of the
 placed cells) for metal-only changes. Each cluster is named
 ``spare_REGION_NN`` after the clock region of the flops around it (input,
 fft, equalizer, slicer, control, host or ahb), and each cell after its kind:
@@ -433,7 +476,7 @@ fft, equalizer, slicer, control, host or ahb), and each cell after its kind:
      - drives the cluster's tie net ``spare_REGION_NN_low``
 
 Clusters stand one to three to a tile of about 23 x 22 um, more where the
-logic is dense: 65 in the FFT region, 60 in the equalizer, 41 in the slicer
+logic is dense: 64 in the FFT region, 61 in the equalizer, 38 in the slicer
 and statistics region, 2 each in the input and host regions and one each in
 the control and AHB regions. None stands within 4 um of a macro or of the
 rx_clk trunk. The cells are fixed and, but for the flops, dont_touch, so
@@ -535,7 +578,11 @@ The Liberty views carry these estimates into your timing.
 
 The memories' power is the specification's, 1.1 mW for each
 ``fakeregfile_32x46``, 1.6 mW for each ``fakeregfile_64x64`` and 0.6 mW for
-each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane, to which
-sign-off adds what their Liberty views state (99.5 mW in the memories in
-all). The lane's 153.5 mW on the workload (whole sign-off run of commit
-4438b95) and both drop figures rest on them and are estimates.
+each ``fakeram7_64x21``, 29.6 mW for the 26 memories of a lane at 1.47 GHz,
+to which sign-off adds what their Liberty views state (101.5 mW in the
+memories in all at 625 ps). The specification gives no figure at 1.6 GHz.
+Scaled by 680/625 the memories would draw about 2.6 mW more, which sign-off
+does not add, so the power at 1.6 GHz is given with that shortfall as an
+estimate of its own. The lane's 158.1 mW at 625 ps and 154.1 mW at 680 ps on
+the workload (whole sign-off run of commit 79e9e1e and its run at 680 ps) and
+the drop figures rest on them and are estimates.

@@ -23,7 +23,7 @@ test. Inputs are driven by BUFx4_ASAP7_75t_R and outputs loaded with 10 fF.
      - in
      - 1
      -
-     - main clock, 680 ps, delivered with the ADC data
+     - main clock, 625 ps (1.6 GHz) or 680 ps (1.47 GHz) by grade, delivered with the ADC data
    * - ``rx_rst_n``
      - in
      - 1

@@ -3,7 +3,7 @@ Gwydir-RX receive lane
 
 The receive lane demodulates one zero-padded DMT stream of an optical
 short-reach link. It takes eight 8-bit ADC samples in every cycle of rx_clk
-(1.47 GHz), recovers 128 tones from each 288-sample symbol, equalizes and
+(1.6 GHz, or 1.47 GHz in the specification's grade), recovers 128 tones from each 288-sample symbol, equalizes and
 slices every tone by a bit-loading table, and sends the packed bits to the FEC
 decoder through a two-clock FIFO on host_clk. Software reaches the tables,
 coefficients and statistics over an AHB-Lite slave on hclk.
@@ -15,6 +15,11 @@ throughput does not depend on the tap count.
 The lane is one flat level, ``rx_lane``, in ASAP7. At the tap count of this
 build (``TAPS`` = 2) it holds 26 SRAM macros. The ports and registers are specified
 in the Gwydir-RX interface document.
+
+One layout serves two speed grades, which differ only in the period of
+rx_clk: 625 ps (1.6 GHz, the default) and the specification's 680 ps
+(1.47 GHz). The lane's cycle counts, latencies and function are the same in
+both, so a symbol takes 22.5 ns at 1.6 GHz and 24.5 ns at 1.47 GHz.
 
 Parameters
 ----------
@@ -735,7 +740,8 @@ than 64 words ahead is taken as an empty FIFO, because it is seen only while
 the write side is in an rx reset and the read side is not yet. The rx reset's
 copy must reach the read side before the cleared write pointer does. A copy
 synchronized from the rx domain's reset through two host_clk flops arrives at
-least 360 ps earlier.
+least two rx_clk periods less one host_clk period earlier, which is 250 ps at
+625 ps and 360 ps at 680 ps.
 
 AHB slave and bridge
 ~~~~~~~~~~~~~~~~~~~~
@@ -977,7 +983,7 @@ Clocks, modes and resets
      - Source
      - Domain
    * - rx_clk
-     - 1.47 GHz (680 ps)
+     - 1.6 GHz (625 ps), or 1.47 GHz (680 ps)
      - lane sampling PLL divided by 8, delivered with the ADC data
      - every unit but the two below
    * - host_clk
@@ -1014,9 +1020,10 @@ input region is enabled while the lane is enabled.
 
 Every rx_clk sink, gated or not, is balanced to one target latency, because
 the 60 ps skew limit covers them all. The enable register launches at about
-300 ps and the gate captures at about 135 ps + 680 ps, which leaves about
-380 ps at SS for clock-to-output, wire and the gate's setup. This one-cycle
-path is fixed by the symbol timing and needs no exception.
+300 ps and the gate captures one period after the trunk point (about 135 ps),
+which leaves about 325 ps at SS at 625 ps (380 ps at 680 ps) for
+clock-to-output, wire and the gate's setup. This one-cycle path is fixed by
+the symbol timing and needs no exception.
 
 .. list-table::
    :header-rows: 1
@@ -1092,15 +1099,127 @@ Timing plan
 Period budget
 ~~~~~~~~~~~~~
 
-At SS (0.63 V, 100 C) with 5% derate, a stage of rx_clk has 680 ps less
+At SS (0.63 V, 100 C) with 5% derate, a stage of rx_clk has its period less
 20 ps of uncertainty, about 55 ps of flop clock-to-output and 25 ps of setup,
-and 5% of the path for derate, which leaves about 500 ps of logic and wire. A
-macro read takes 240 ps with the 10% derate of a typical-only view (an
-estimate). Every multiplier therefore has at least two stages, and additions
-wider than 24 bits have their own stage. A multiplier splits one operand in
-halves, forms the two partial products in its first stage and adds them in
-the second; a third stage, where the schedule gives one, only registers the
-sum.
+and 5% of the path for derate. A macro read takes 240 ps with the 10% derate
+of a typical-only view (an estimate), and its capture flop needs the same
+setup and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a stage at SS
+     - 680 ps
+     - 625 ps
+   * - uncertainty, clock-to-output and setup
+     - 100 ps
+     - 100 ps
+   * - derate, 5% of the rest
+     - 29 ps
+     - 26 ps
+   * - logic and wire of a register stage
+     - about 550 ps
+     - about 500 ps
+   * - left after a macro read
+     - about 315 ps
+     - about 260 ps
+
+Every multiplier therefore has at least two stages, and additions wider than
+24 bits have their own stage. A multiplier splits one operand in halves,
+forms the two partial products in its first stage and adds them in the
+second; a third stage, where the schedule gives one, only registers the sum.
+Placed at 625 ps with scan flops, regional gates, uncertainty and derate, the
+deepest stages are the second multiplier stages of the transform, the
+equalizer and the slicer's gain, 16 to 18 cells deep, with under 2% of their
+delay in wires. Placement repair meets every register path of rx_clk at
+625 ps on ideal clocks (worst +0.0 ps) with the netlist that synthesis gives
+at 680 ps, so release 2.0 adds no stage (run record "Speed grade budget").
+
+Synthesis targets 680 ps in both grades. At 625 ps it gave 6,048 more cells
+and 457 more inverters for a miss that its estimate of the layout showed and
+placement did not, which would break the ceilings of 146,000 placed cells
+and 22,965 inverters at synthesis. Layout then closes 625 ps. Setup repair
+after the clock tree and on the global routes may use SLVT data cells, which
+close by a swap of threshold where LVT repair added about 5,600 cells. The
+SLVT share stays under the specification's 25%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path of one period or less
+     - 680 ps
+     - 625 ps
+   * - ADC capture (falling edge) to its retiming flop
+     - 340 ps
+     - 312.5 ps
+   * - enable register to regional gate, after clock-to-output
+     - about 380 ps
+     - about 325 ps
+   * - rx reset copy ahead of the cleared write pointer at the FIFO read side
+     - 360 ps
+     - 250 ps
+   * - crossings and reset inputs, set_max_delay
+     - 680 ps
+     - 625 ps
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+Release 2.0 adds no pipeline stage, so every bound below keeps the slack
+that it has at 680 ps. Counts are in rx_clk cycles and hold at both grades.
+A stage added ahead of the equalizer must first widen the tail queue, whose
+slack is the smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Need
+     - Limit
+     - Slack
+   * - tail queue, four entries with a 2-bit tag: the last tone of symbol s
+       takes its tail entry, which symbol s + 4 writes next
+     - cycle 145 after s[287] of symbol s is at the port
+     - earliest write 148
+     - 2
+   * - symbol buffer start after completion
+     - 1
+     - 28
+     - 27
+   * - input region span after a symbol start
+     - 62
+     - 80
+     - 18
+   * - FFT region span
+     - 140
+     - 160
+     - 20
+   * - equalizer region span
+     - 155
+     - 180
+     - 25
+   * - slicer and statistics region span
+     - 159
+     - 190
+     - 31
+   * - adaptation loop, read to write-back of one tone (error power)
+     - 17
+     - 34
+     - 17
+   * - FFT tag queue, four entries: symbol s leaves it one cycle before its
+       first ``tone_valid``, and symbol s + 4 enters next
+     - cycle 108 after ``in_first`` of symbol s
+     - earliest entry 144
+     - 36
+   * - lane bench's idle pause after the last symbol, against the last FIFO
+       write of a symbol (cycle 159)
+     - 159
+     - 240
+     - 81
+
+The tag queue's assertion fails on a push into a full queue. The tail
+queue's slack is checked by the lane bench's workload with tail terms in
+every symbol, bit-exact against the model.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1109,20 +1228,28 @@ Each macro input needs 50 ps of hold at every corner. At T = 2 the 26
 macros have about 2,700 input pins. Unused write masks are tied to constants
 and each reorder half-word mask is driven as one net, which leaves about
 1,500 nets that need hold repair. At one to two delay cells a net the plan
-allows 2,000 hold buffers. Above that, the wide write data comes from falling-edge flops
-next to each macro.
+allows 2,000 hold buffers on macro inputs. Above that, the wide write data
+comes from falling-edge flops next to each macro. The ceiling of 2,200 hold
+cells counts every hold cell of the routed layout, on macro inputs, between
+flops, in scan shift and at crossings. Macro inputs take about 1,150 of
+them, well under the 2,000 of the rule, so the falling-edge flops are not
+needed.
 
 ADC capture
 ~~~~~~~~~~~
 
 rx_clk comes with the ADC data, so the ADC budget counts from the rx_clk edge
-at the pin. With about 300 ps of tree, a rising-edge capture would miss hold
-by that much. The ADC inputs are captured on the falling edge and retimed
-onto the rising edge. Hold then requires 340 ps + 1.05 L + hold + 8 ps
-<= 710 ps + input delay, which fails above a capture latency L of about
-330 ps. A fixed delay of about 70 ps on each ADC input ahead of the capture
-flops keeps hold met up to the 380 ps limit, and setup at SS still has about
-180 ps to spare.
+at the pin, 306 ps valid and 30 ps held in both grades. With about 300 ps of
+tree, a rising-edge capture would miss hold by that much. The ADC inputs are
+captured on the falling edge and retimed onto the rising edge. With a
+capture latency L at SS and an input delay d ahead of the capture flops,
+hold requires T/2 + 1.05 L + hold + 8 ps <= T + 30 ps + 0.95 d. At 680 ps
+it fails above L of about 330 ps without d. At 625 ps the fixed delay of
+about 70 ps keeps hold met up to L of about 367 ps, and about 84 ps covers
+the 380 ps limit. Setup at SS reads about -66 ps at 625 ps on ideal clocks
+(-38 ps at 680 ps), because the falling edge comes half a period after the
+data, and is met once the tree's insertion at the capture flops exceeds
+about 70 ps. Both checks are therefore judged after the tree, at SS and FF.
 
 Floorplan
 ---------

@@ -10,9 +10,34 @@ only through its ports.
 Testbench
 ---------
 
-The bench runs the three clocks at unrelated phases: rx_clk at 680 ps (or
-the period given by ``+period_ns``), host_clk at 1 ns and hclk at 2.5 ns.
-scan_clk, ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+The bench runs the three clocks from fixed start offsets: rx_clk at the
+period given by ``+period_ns`` (0.68 ns if none is given), host_clk at 1 ns
+and hclk at 2.5 ns. scan_clk, ``scan_mode``, ``scan_en`` and ``scan_in`` are
+held at 0. Sign-off passes the period of the grade's design file, 0.624 ns
+by default and 0.68 ns with ``grade`` 680.
+
+The default grade's bench runs at 624 ps, not at the constraints' 625 ps. At
+exactly 625 ps eight rx_clk cycles are five host_clk cycles, and the
+workload's throughput figure, a regression of FEC arrival times on the
+symbol index within each bit-phase class of about three symbols, aliases
+with the host_clk grid and reads 36.06 cycles a symbol. The same workload
+reads 36.00 at 620, 624, 626, 630, 640 to 670 and 680 ps, so the lane's
+throughput is 36 cycles a symbol and the excess is the measurement's. At
+624 ps the bench runs 0.16% faster than the constraints, within sign-off's
+1% between the workload and the constraints, and the power figure is on the
+safe side.
+
+At 680 ps the rising edges of hclk fall at 34 offsets from those of rx_clk
+(every 20 ps of the cycle) and those of host_clk at 17. At exactly 625 ps
+hclk would be four rx_clk cycles, so every rising hclk edge would fall
+565.5 ps after a rising rx_clk edge, host_clk would meet rx_clk at five
+offsets only, and the reset sweep, which steps through the hclk cycles of a
+transfer, would reach one rx_clk cycle in four of each transfer between the
+clocks. At the bench's 624 ps the edges walk instead: hclk meets rx_clk at
+156 offsets (every 4 ps) and host_clk at 78 (every 8 ps), over 390 ns and
+78 ns. The unit benches of the crossings (FIFO reset, FIFO and host path)
+run at exactly 625 ps and 680 ps from random start phases (see Unit benches
+at both grades).
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +113,12 @@ its shortest reset leaves idle:
   therefore sees at most 4 edges with enables from power-up.
 * The FIFO reads on host_clk. Its read enable clears at the third host_clk
   edge, and its write enable at the fourth rx_clk edge, 2.72 ns or less after
-  the start, which is within the first 3 host_clk edges. The FIFO also sees
-  at most 4 such edges.
-* The specification's minimum reset of 40 ns spans 58 rx_clk and 40 host_clk
-  cycles. Every gate is open while its domain is in reset, so after the first
-  4 edges a memory sees at least 54 idle rx_clk edges or 36 idle host_clk
-  edges.
+  the start at 680 ps (2.5 ns at 625 ps), which is within the first 3
+  host_clk edges. The FIFO also sees at most 4 such edges.
+* The specification's minimum reset of 40 ns spans 58 rx_clk cycles at
+  680 ps (64 at 625 ps) and 40 host_clk cycles. Every gate is open while its
+  domain is in reset, so after the first 4 edges a memory sees at least 54
+  idle rx_clk edges or 36 idle host_clk edges at either grade.
 
 Any count above 4 and up to 36 would do; 16 leaves 12 edges above the
 power-up bound and 20 below the shortest reset. Two faults in the sign-off
@@ -111,9 +136,10 @@ from arming, and shifting never reads a memory.
 Running the bench
 -----------------
 
-``tests/run_bench.sh`` builds the bench with Verilator into
-``build/bench`` and runs each run with ``+period_ns=0.68`` added, as the
-sign-off does. It prints one line a run and a final count of passed and
+``tests/run_bench.sh`` (``make bench``) builds the bench with Verilator into
+``build/bench`` and runs each run with the ``+period_ns`` of the grade's
+design file added, as the sign-off does. ``GRADE`` picks the grade, 625 by
+default. It prints one line a run and a final count of passed and
 failed runs. Give it run arguments (for example ``"+test=host +seed=3"``)
 to run only those. The bench includes the files ``tb/rx_lane_tb_*.svh``, so
 the folder ``tb`` is on the include path.
@@ -258,6 +284,29 @@ What is not covered
   bench sees only the ports, so it catches their violation through the FEC
   stream, the read-back words and the macro models' check of a read and a
   write of one address on one edge.
+
+Unit benches at both grades
+---------------------------
+
+The unit benches of the crossings (FIFO reset, FIFO and host path) take the
+rx_clk period from ``+rx_period_ps`` and their scripts run every seed at
+625 ps and at 680 ps. You can name other periods in ``RX_PERIODS``. Each
+clock starts at a random phase drawn from the seed, and the phases are
+chosen so that no two clocks have an edge in the same time step. The FIFO
+reset bench and the FIFO bench stretch one host_clk cycle in 50 by 1 ps, so
+the rising edge of host_clk meets every picosecond of the rx_clk cycle in
+each run (within 6.2 us at 625 ps and 2.0 us at 680 ps), and a run fails if
+any offset was missed. The host path bench keeps one relative phase for a
+whole run, so its four seeds see four host_clk and four hclk offsets at each
+grade. The input bench has rx_clk alone and runs once.
+
+The FIFO bench also checks that every RAM read is of a slot whose word was
+written before the write pointer that allowed the read was sampled, and it
+pulses the write side's reset over a word's room check while the reader is
+idle. With random phases alone, a write pointer published one cycle early
+(the mutant ``early_publish`` of ``tests/unit/run_input_packer.sh
+--mutants``) was caught at some seeds only, because it shows in one rx_clk
+cycle. It now fails with ``FAIL phantom`` at seeds 1 to 8 at both grades.
 
 Project checks beyond sign-off
 ------------------------------

@@ -44,3 +44,13 @@ signoff_1_2,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typi
 release_1_2,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"signoff run --release on the same clean build of 4438b95 with the record committed: SIGNOFF PASS, 30 passed, record 18 of 18 within 2%"
 ci_04ec434,rx_lane,ci,2,24.1,0.0,3.2,0,0,,,141243,estimate (typical view +10%),".ci/run on a clean clone of 04ec434 with HOME unset: passed in 1661 s beside a whole sign-off run; check-fails 22 of 22, gatesim-starts-fails, equivalence EQUIVALENT"
 make_signoff_04ec434,rx_lane,signoff,2,24.8,0.0,1.3,0,0,24501,58.39,141243,estimate (typical view +10%),"clean make signoff of 04ec434 in an empty clone: exit 0 after 4773 s; SIGNOFF PASS with the release bars, 30 passed; own checks all passed, gatesim_starts 440 of 440"
+speed_grade_budget,rx_lane,place,2,16.4,0.0,,,,,,149517,estimate (typical view +10%),"release 1.2's RTL synthesized and placed at 625 ps: worst register path +16.4 ps, ADC capture -65.6 ps on ideal clocks; 137016 cells and 23422 inverters at synthesis, over the ceilings"
+speed_grade_budget,rx_lane,place,2,0.0,0.0,,,,,,146337,estimate (typical view +10%),"netlist of 680 ps placed at 625 ps: every register path met after 2266 SLVT swaps (1070 ends within 20 ps), ADC capture -65.8 ps on ideal clocks; no RTL change"
+speed_grade_budget,rx_lane,eco,2,4.7,0.0,3.3,0,0,,,146464,estimate (typical view +10%),"LVT setup repair at 625 ps: about 5600 cells added after the tree, over the ceiling of 146000; flow's own timing"
+speed_grade_budget,rx_lane,eco,2,19.8,0.0,3.1,0,0,,,141206,estimate (typical view +10%),"SLVT open to setup repair after the tree and on the global routes: 19.9% SLVT; trunk report hold skew 60.6 ps at SS over the 60 ps limit"
+speed_grade_budget,rx_lane,eco,2,20.2,0.0,3.1,0,0,,,140307,estimate (typical view +10%),"SLVT open at placement too: 24.8% SLVT, too near the 25% limit; rejected"
+speed_grade_budget,rx_lane,eco,2,19.8,0.0,3.1,0,0,,,141171,estimate (typical view +10%),"ECO may pad any region: FFT region padded, hold skew 52.8 ps and setup skew 43.0 ps at SS; 1973 hold cells; the flow of 79e9e1e"
+signoff_2_0_first,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"whole sign-off run at 625 ps of a clean build of 79e9e1e with --record: SIGNOFF FAIL on the goal bench_cycles_per_symbol 36.06 with the bench at exactly 625 ps; 28 passed; power 157.98 mW"
+signoff_2_0,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"whole sign-off run at 625 ps of the same build at 57bb7c5 (bench at 624 ps) with --record: SIGNOFF PASS, 29 passed, tb/pending empty, 3677 s; power 158.1 mW; drop VDD 1.66% VSS 2.15%; rx_clk insertion 293.4 ps, skew 43.0 ps setup and 52.8 ps hold at SS"
+grade_680,rx_lane,signoff,2,74.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"sign-off's timing, power and ir at 680 ps on the layout of 79e9e1e (byte-identical scratch build): 10 passed; power 154.07 mW; drop VDD 1.64% VSS 2.11%"
+ci_57bb7c5,rx_lane,ci,2,19.8,0.0,3.1,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of 57bb7c5 with HOME unset: passed in 1612 s beside a whole sign-off run; unit benches at both grades"
