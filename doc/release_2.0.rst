@@ -2,8 +2,9 @@ Gwydir-RX lane release 2.0
 ==========================
 
 Release 2.0 is the receive lane ``rx_lane`` as built from commit 79e9e1e.
-Later commits add tests, records and documents only, and ``make`` builds
-the same layout from them. It adds a speed grade: the same layout runs
+Later commits change no input of the layout. They set the bench period of
+the 625 ps grade (commit 57bb7c5) and add tests, records and documents, and
+``make`` builds the same layout from them. It adds a speed grade: the same layout runs
 rx_clk at 625 ps (1.6 GHz), the default grade, and at the specification's
 680 ps (1.47 GHz). Release 1.2 stays buildable from commit 4438b95, release
 1.1 from commit 8f07586 and release 1.0 from commit e46957a, each with its

@@ -1115,14 +1115,14 @@ setup and uncertainty.
      - 100 ps
      - 100 ps
    * - derate, 5% of the rest
-     - 29 ps
-     - 26 ps
+     - 28 ps
+     - 25 ps
    * - logic and wire of a register stage
      - about 550 ps
      - about 500 ps
-   * - left after a macro read
-     - about 315 ps
-     - about 260 ps
+   * - slack of a macro read into its capture flop
+     - about 395 ps
+     - about 340 ps
 
 Every multiplier therefore has at least two stages, and additions wider than
 24 bits have their own stage. A multiplier splits one operand in halves,
@@ -1231,9 +1231,9 @@ and each reorder half-word mask is driven as one net, which leaves about
 allows 2,000 hold buffers on macro inputs. Above that, the wide write data
 comes from falling-edge flops next to each macro. The ceiling of 2,200 hold
 cells counts every hold cell of the routed layout, on macro inputs, between
-flops, in scan shift and at crossings. Macro inputs take about 1,150 of
-them, well under the 2,000 of the rule, so the falling-edge flops are not
-needed.
+flops, in scan shift and at crossings. In release 2.0 macro inputs take
+1,192 of the 1,973 hold cells (``make hold-classes``), well under the 2,000
+of the rule, so the falling-edge flops are not needed.
 
 ADC capture
 ~~~~~~~~~~~
@@ -1247,9 +1247,12 @@ hold requires T/2 + 1.05 L + hold + 8 ps <= T + 30 ps + 0.95 d. At 680 ps
 it fails above L of about 330 ps without d. At 625 ps the fixed delay of
 about 70 ps keeps hold met up to L of about 367 ps, and about 84 ps covers
 the 380 ps limit. Setup at SS reads about -66 ps at 625 ps on ideal clocks
-(-38 ps at 680 ps), because the falling edge comes half a period after the
-data, and is met once the tree's insertion at the capture flops exceeds
-about 70 ps. Both checks are therefore judged after the tree, at SS and FF.
+(-38 ps at 680 ps), because data valid 306 ps after the edge, plus d, must
+reach the capture flops before the falling edge at T/2, and it is met once
+the tree's insertion at the capture flops exceeds about 70 ps. Both checks
+are therefore judged after the tree, at SS and FF, where sign-off's slack
+check passed at both grades with about 270 ps of insertion at the capture
+flops at SS.
 
 Floorplan
 ---------
