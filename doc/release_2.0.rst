@@ -73,8 +73,9 @@ the project's own checks passed: ``make check-route`` (both modes, SLVT
 the 169 spare flops on none), ``reset-check``, ``equivalence`` (EQUIVALENT),
 ``check-fails`` (22 of 22), ``hold-classes`` (1,973 within 2,200),
 ``area-classes`` (22,965 within 22,965) and ``views`` (each timing model
-within 3 ps of flat timing at SS and FF). On the same RTL ``make unit``
-passed at both grades, and ``make bench`` at both grades.
+within 0.5 ps of flat timing at SS and FF, against a tolerance of 3 ps). On
+the same RTL ``make unit`` and ``make bench`` passed at both grades, and the
+FIFO unit bench caught all 26 of its mutants (53 runs, ``--mutants``).
 
 Figures of the build
 --------------------
