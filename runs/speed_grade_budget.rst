@@ -125,10 +125,11 @@ Three flows took the netlist of 680 ps through routing and the ECO at
      - +3.1 ps
 
 After the tree the first timing reads -249.6 ps at SS, with the tree's
-slews not yet repaired. LVT repair then closed by adding about 5,600 cells,
-5,200 more than release 1.2's repair at the same step (about 2,700 more
-inverters and buffers and 2,300 more logic cells of rebuilt cones), which
-leaves no room under 146,000.
+slews not yet repaired. LVT repair then closed by adding about 5,600
+cells, against 3,100 in release 1.2 at the same step, and the layout then
+held 5,200 cells more than release 1.2's (about 2,700 more inverters and
+buffers and 2,300 more logic cells of rebuilt cones), which leaves no room
+under 146,000.
 With SLVT data cells open to setup repair after the tree and on the global
 routes, the same paths close by threshold swaps, at 5,300 fewer cells and
 15 ps more slack. Opening SLVT at placement too saves 900 more cells but
