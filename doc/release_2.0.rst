@@ -60,10 +60,21 @@ with ``tb/pending`` empty, ended after 3,677 s::
 
     SIGNOFF PASS rx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-With the record committed, ``make signoff`` of the release commit runs the
-release bars on the same build, then the timing, power and ir groups at
-680 ps and the project's own checks. Its result is in the run record
-"Sign-off of release 2.0".
+With the record committed, ``make signoff`` of the release commit f482672
+ran in the same clone. Nothing since the build commit is an input of the
+layout, so every stage was up to date and the release bars judged the same
+build, which passed them in 3,191 s::
+
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make signoff`` then ran sign-off's timing, power and ir at 680 ps on the
+same build (10 passed, the figures below) and the project's own checks:
+check-route, scan-shift-routed, reset-check, equivalence (EQUIVALENT),
+hold-classes, area-classes, mutant-proofs, unit-mutants (7 of 7) and
+gatesim-starts (440 of 440 runs from seeds 4 to 23 on both netlists). It
+exited 0 after 5,094 s. This ``make signoff`` ran in the clone of the record
+run, whose build folder was made from empty at the build commit, and not in
+a second empty clone.
 
 On the same build sign-off's timing, power and ir groups at 680 ps passed
 (``-D grade=680``, run record "The 680 ps grade on the 625 ps layout"), and
@@ -138,7 +149,7 @@ figures (``make trunk-report``), all on the same layout.
      - the same
    * - gate-level simulation
      - passed from all ones and 23 random starts
-     - passed from all ones and three random starts (22 of 22 runs)
+     - passed from all ones and three random starts (22 of 22 runs); 440 of 440 more starts
      -
    * - throughput
      - 36

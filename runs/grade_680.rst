@@ -17,9 +17,11 @@ runs rx_clk at 0.68 ns. The power check confirms that the two agree::
 Runs
 ----
 
-The run was first made on a scratch build of the release's flow (before the
-build commit), whose final DEF and netlist are identical, byte for byte, to
-those of the clean build of commit 79e9e1e. It ended::
+The run was made twice: first on a scratch build of the release's flow
+(before the build commit), whose final DEF, netlist and ECO database are
+identical, byte for byte, to those of the clean build of commit 79e9e1e, and
+then by ``make signoff`` of the release commit f482672 on that clean build,
+right after its whole run at 625 ps. Both ended with the same figures::
 
     SIGNOFF PARTIAL rx_lane (not signed off): 10 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, rebuilt, levels, goals, faults, record
     figures: power_mw=154.07 period_ns=0.68 setup_slack_ns=0.074924 hold_slack_ns=0.001797 timed_endpoints=1.7454e+05 exceptions=21 excepted_endpoints=224 max_delays_ns=0.68

@@ -54,3 +54,4 @@ signoff_2_0_first,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate
 signoff_2_0,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"whole sign-off run at 625 ps of the same build at 57bb7c5 (bench at 624 ps) with --record: SIGNOFF PASS, 29 passed, tb/pending empty, 3677 s; power 158.1 mW; drop VDD 1.66% VSS 2.15%; rx_clk insertion 293.4 ps, skew 43.0 ps setup and 52.8 ps hold at SS"
 grade_680,rx_lane,signoff,2,74.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"sign-off's timing, power and ir at 680 ps on the layout of 79e9e1e (byte-identical scratch build): 10 passed; power 154.07 mW; drop VDD 1.64% VSS 2.11%"
 ci_57bb7c5,rx_lane,ci,2,19.8,0.0,3.1,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of 57bb7c5 with HOME unset: passed in 1612 s beside a whole sign-off run; unit benches at both grades"
+release_2_0,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"make signoff of f482672 in the clone of the record run (every stage up to date): signoff run --release SIGNOFF PASS, 30 passed, record 18 of 18, 3191 s; 680 ps timing, power and ir 10 passed; own checks passed, gatesim_starts 440 of 440; exit 0 after 5094 s"

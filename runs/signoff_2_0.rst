@@ -88,7 +88,11 @@ At commit 57bb7c5 the same build passed every check with ``--record`` and
      -
      - 97.5%, 96.4%
 
-The record's 16 figures are committed in ``runs/signoff.csv``. The worst
+Sign-off's rtl check passed with 3,148 of its 105,660 compare points resting
+on 20,000 random cycles instead of a proof, as in release 1.2 (3,151), in
+the multipliers of the equalizer's tail taps. ``make equivalence`` proves the
+final netlist equal to the RTL in full (EQUIVALENT). The record's 16 figures
+are committed in ``runs/signoff.csv``. The worst
 setup path at SS is a second multiplier stage of the transform, and the
 lowest hold slack an AHB input (``ahb_haddr[6]``) at FF. The mean clock
 arrivals at the port registers and the skew of the trunk report are in the
@@ -97,8 +101,20 @@ integration notes.
 Release bars
 ------------
 
-With the record committed, ``make signoff`` of the release commit runs the
-release bars on this build; see below once it has run.
+With the record committed (commit f482672), ``make signoff`` of that commit
+ran in the clone of the record run. Every stage of the layout was up to date,
+because nothing since the build commit is an input of the layout, so the
+release bars judged the same build. They allow no open item and hold the main
+figures within 2% of the record. The run ended after 3,191 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal the record's (power 158.05 mW, setup +19.9 ps, hold
++1.8 ps, 141,171 placed cells, throughput 36). ``make signoff`` then passed
+the timing, power and ir groups at 680 ps (run record "The 680 ps grade on
+the 625 ps layout") and every own check, gatesim-starts with 440 of 440
+runs, and exited 0 after 5,094 s.
 
 Figures at 1.6 GHz and what they leave out
 ------------------------------------------
