@@ -253,6 +253,100 @@ clean:
 
 FORCE:
 
+# Release 2.1: a metal-only change of the statistics counters on the 2.0 layout. The 2.0 sources stay as
+# they are; the patches in $(ECO) are applied to copies of the RTL, bench, model and unit tests.
+ECO := eco/counters
+ECO_BUILD := build/rx_lane_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO)/*.patch))
+ECO_COPIED := rtl tb model tests/unit tests/formal
+
+.PHONY: eco-sources
+eco-sources: $(ECO_BUILD)/sources.stamp
+
+$(ECO_BUILD)/sources.stamp: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort) FORCE
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@ && [[ -d $(ECO_SRC) ]]; then rm $@.new; exit 0; fi; \
+	rm -rf $(ECO_SRC); \
+	mkdir -p $(ECO_SRC)/tests; \
+	for folder in $(ECO_COPIED); do cp -r $$folder $(ECO_SRC)/$$folder; done; \
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-sources: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || { rm -f $@.new; exit 1; }; \
+	done; \
+	mv $@.new $@
+
+# Synthesis of the patched RTL, sign-off's reference for the changed netlist
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/sources.stamp $(SYNTH_SCRIPT) $(SDC) tools/tools.mk FORCE
+	$(call stamp,TAPS=$(TAPS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
+	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/rtl.f
+	BUILD_DIR=$(ECO_BUILD) RTL_LIST=$(ECO_BUILD)/rtl.f RX_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(ECO_BUILD)/synth.log
+
+# Digest of the released layout's netlist and placement, which the change starts from. Run it once on
+# a clean build of 2.0 and commit the file; the change stops on any other start.
+.PHONY: eco-start-digest
+eco-start-digest: $(BUILD)/eco.odb
+	@mkdir -p $(ECO_BUILD)
+	ECO_START=$(BUILD)/eco.odb ECO_BUILD=$(ECO_BUILD) ECO_DIGEST_OUT=$(ECO)/start.sha256 $(PNR) $(PNR_FLAGS) $(ECO)/start_digest.tcl 2>&1 \
+	  | grep '^start_digest'
+
+# The change on the released layout: connect the spares, route the changed nets with every other
+# wire held, and check that only those nets have new wires and which layers they touch
+ECO_ROUTE_TOP := M5
+ECO_HELD_LAYERS := V6 M7 V7 M8 V8 M9
+ECO_INPUTS := $(wildcard $(ECO)/*.tcl $(ECO)/*.py) $(ECO)/start.sha256 flow/settings.tcl flow/extract.tcl
+.PHONY: eco-counters eco-timing eco-gds
+eco-counters: $(ECO_BUILD)/eco.odb
+
+$(ECO_BUILD)/eco.stamp: $(BUILD)/eco.odb $(ECO_INPUTS) FORCE
+	$(call stamp,ECO_ROUTE_TOP=$(ECO_ROUTE_TOP) ECO_HELD_LAYERS=$(ECO_HELD_LAYERS))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+	@rm -f $@
+	ECO_START=$(BUILD)/eco.odb ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) $(ECO)/connect.tcl 2>&1 | tee $(ECO_BUILD)/connect.log
+	@grep -q '^eco: wrote' $(ECO_BUILD)/connect.log || { echo "eco: the connection step failed"; exit 1; }
+	ECO_BUILD=$(ECO_BUILD) ECO_ROUTE_TOP=$(ECO_ROUTE_TOP) $(PNR) $(PNR_ROUTE_FLAGS) $(ECO)/route.tcl > $(ECO_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/route.log; exit 1; }
+	@grep -E '^eco_route|violations = ' $(ECO_BUILD)/route.log | tail -3
+	@if [[ -s $(ECO_BUILD)/route_drc.rpt ]]; then echo "eco: the router left violations in $(ECO_BUILD)/route_drc.rpt"; exit 1; fi
+	python3 $(ECO)/splice.py --connected $(ECO_BUILD)/connected.def --routed $(ECO_BUILD)/scratch_routed.def \
+	  --changed $(ECO_BUILD)/changed_nets.txt --out $(ECO_BUILD)/routed.def
+	ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) $(ECO)/finish.tcl 2>&1 | grep '^eco_finish'
+	WIRES_DB=$(BUILD)/eco.odb WIRES_OUT=$(ECO_BUILD)/wires_start.txt $(PNR) $(PNR_FLAGS) $(ECO)/wires.tcl 2>&1 | grep '^wires'
+	WIRES_DB=$(ECO_BUILD)/eco.odb WIRES_OUT=$(ECO_BUILD)/wires_eco.txt $(PNR) $(PNR_FLAGS) $(ECO)/wires.tcl 2>&1 | grep '^wires'
+	python3 $(ECO)/compare_wires.py --start $(ECO_BUILD)/wires_start.txt --eco $(ECO_BUILD)/wires_eco.txt \
+	  --changed $(ECO_BUILD)/changed_nets.txt --held $(ECO_HELD_LAYERS) --out $(ECO_BUILD)/wires_compare.txt \
+	  || { rm -f $@; exit 1; }
+	@cp $(ECO_BUILD)/route_drc.rpt $(ECO_BUILD)/eco_drc.rpt
+	@echo "extract: $(ECO_BUILD)/routed.def, log in $(ECO_BUILD)/eco_extract.log"
+	@EXTRACT_DEF=$(ECO_BUILD)/routed.def EXTRACT_SPEF=$(ECO_BUILD)/eco.spef openroad -exit -no_splash -threads 4 flow/extract.tcl \
+	  > $(ECO_BUILD)/eco_extract.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_extract.log; rm -f $@; exit 1; }
+
+# Setup and hold of both modes at both corners on the extracted wires, at each grade
+eco-timing: $(ECO_BUILD)/eco.odb
+	@for run in func:625 func:680 shift:625; do \
+	  mode=$${run%%:*}; grade=$${run##*:}; \
+	  TIMING_MODE=$$mode RX_PERIOD_PS=$$grade ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) $(ECO)/timing.tcl \
+	    > $(ECO_BUILD)/timing_$${mode}_$$grade.log 2>&1 || { tail -20 $(ECO_BUILD)/timing_$${mode}_$$grade.log; exit 1; }; \
+	  grep -E '^eco_timing: [a-z]+ at|^timing: (ss|ff) (rx_clk|host_clk|hclk) ' $(ECO_BUILD)/timing_$${mode}_$$grade.log; \
+	done
+
+# Final DEF, netlist and merged GDS of the changed layout
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/eco.odb flow/final.tcl flow/gds.py
+	BUILD_DIR=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/final.log
+	python3 flow/gds.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/final.def --work $(ECO_BUILD)/gds --out $@ 2>&1 | tee $(ECO_BUILD)/gds.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds
+
 # Unit benches of the RTL and of the reference model
 UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset butterfly square
 

@@ -1,0 +1,149 @@
+# Gwydir-RX lane sign-off configuration, release 2.1: the counters changed in metal on the 2.0 layout
+include = ["signoff/rx_lane_eco.limits.toml", "signoff/rx_lane_bumps.toml"]
+name = "rx_lane_eco"
+design = "eco/counters/design_$grade.json"
+patience = 3
+
+# speed grade, the rx_clk period in ps: 625 (1.6 GHz), or 680 (1.47 GHz) by -D grade=680
+[vars]
+grade = "625"
+
+# synthesis of the patched RTL, and the layout after the change
+[files]
+synth = "build/rx_lane_eco/synth.v"
+def = "build/rx_lane_eco/final.def"
+gds = "build/rx_lane_eco/final.gds"
+
+# The change is in metal alone: the 2.0 layout's cells, tree, pins and outline stay, and no wire moves
+# on the layers that the changed nets never touched, old wires or new. The start is the DEF that
+# 2.0's final database writes, since sign-off's tools read that database only through it.
+[frozen]
+start = "build/rx_lane/final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 2.1 changes the statistics counters on spare cells of the 2.0 layout, with metal masks alone"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the nets whose connections change: 12 new outputs, 19 that gain or lose a pin, 7 tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 38
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_lane_func.sdc"]
+vars = { RX_PERIOD_PS = "$grade" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_lane_shift.sdc"]
+
+# macros with the project's own behavioural models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added by the flow after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lock-up latches join host_clk and hclk flops to rx_clk scan chains"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave tells a transfer by htrans[1] alone (BUSY and IDLE are both no transfer), and takes every access as a single word whatever its burst or protection"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_clocking.u_rx_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two rx_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_clocking.u_host_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two host_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clocking.u_ahb_reset.stage1"]
+reason = "outside reset pin, asserted asynchronously and released through two hclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_ahb_reset.q", "u_clocking.u_host_reset.q", "u_clocking.u_rx_reset.q"]
+reason = "each domain's synchronized reset is passed through two flops into every other domain that shares a crossing with it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_ahb.u_rx.answer_toggle", "u_ahb.u_rx.ready", "u_fec_if.rptr_gray", "u_packer.wptr_gray"]
+reason = "request and answer toggles and the ready flag of the AHB bridge, and the FIFO's Gray pointers, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr", "u_ahb.request_regions"]
+reason = "the bridge's held request: loaded before the request toggle flips and read in rx_clk only after the synchronized toggle shows the change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_rx.answer_error", "u_ahb.u_rx.answer_data"]
+reason = "the bridge's held answer: loaded before the answer toggle flips and read in hclk only after the synchronized toggle shows the change"
+
+# outline fixed at RTL freeze: a core of 276.912 x 173.070 um
+[[goal]]
+figure = "core_area_um2"
+min = 47925.0
+max = 47925.4
+
+# release 1.1: cells placed and routed, the project's own goal
+[[goal]]
+figure = "placed_cells"
+max = 146000
+
+# the memory models' read and write check, once armed and never skipped
+[[fault]]
+patch = "tests/cases/fault_power_same_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_power_never_idle.patch"
+fails = "bench"
+
+# the 2.0 counters restored in the patched copy
+[[fault]]
+patch = "tests/cases/fault_counters_2_0.patch"
+fails = "bench"
