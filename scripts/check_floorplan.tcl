@@ -263,8 +263,22 @@ if {$stage in {placed routed}} {
     lappend keepouts [list [expr {$trunk_x - $margin}] [expr {$trunk_y - $margin}] [expr {$trunk_x + $margin}] [$core yMax]]
     lappend keepouts [list [$core xMin] [expr {$trunk_y - $margin}] [$core xMax] [expr {$trunk_y + $margin}]]
 
+    # Spares that a metal change has used, each with the nets of its pins
+    set used [dict create]
+    if {[info exists ::env(CHECK_SPARES_USED)]} {
+        set file [open $::env(CHECK_SPARES_USED)]
+        foreach line [split [string trim [read $file]] "\n"] {
+            if {[string match "#*" $line] || $line eq ""} continue
+            set pins [lrange $line 8 end]
+            if {[llength $pins] == 0} { fail "used spare [lindex $line 0] is listed without its pins" }
+            dict set used [lindex $line 0] $pins
+        }
+        close $file
+    }
+
     set placed 0
     set clusters [dict create]
+    set used_found [dict create]
     set bad 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -286,6 +300,23 @@ if {$stage in {placed routed}} {
             lassign $keepout x0 y0 x1 y1
             if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { fail "$name lies in a keep-out"; incr bad; break }
         }
+        if {[dict exists $used $name]} {
+            dict set used_found $name "$region $index"
+            set listed [dict create]
+            foreach entry [dict get $used $name] {
+                lassign [split $entry =] pin net_name
+                dict set listed $pin $net_name
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                set actual [expr {$net eq "NULL" ? "-" : [$net getName]}]
+                set expected [expr {[dict exists $listed $pin] ? [dict get $listed $pin] : "-"}]
+                if {$actual ne $expected} { fail "used spare $name pin $pin is on $actual, not $expected as listed"; incr bad }
+            }
+            continue
+        }
         set low "spare_${region}_${index}_low"
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -301,23 +332,38 @@ if {$stage in {placed routed}} {
             }
         }
     }
+    dict for {name pins} $used {
+        if {![dict exists $used_found $name]} { fail "used spare $name is not a spare cell of the layout"; incr bad }
+    }
+
+    # Count what is left: a used spare is no longer a spare, and every region keeps some
     set total 0
     set counts {}
     foreach region $regions {
         set count 0
+        set left 0
         dict for {key suffixes} $clusters {
             lassign $key cluster_region
             if {$cluster_region ne $region} continue
             incr count
-            incr total [llength $suffixes]
+            set taken 0
+            dict for {name place} $used_found {
+                if {$place eq $key} { incr taken }
+            }
+            incr left [expr {[llength $suffixes] - $taken}]
             if {[lsort $suffixes] ne [lsort [dict keys $cluster_masters]]} { fail "cluster $key holds [lsort $suffixes]"; incr bad }
         }
+        incr total $left
         if {$count == 0} { fail "no spare cluster in region $region"; incr bad }
+        if {$count > 0 && $left <= $count} { fail "region $region has $left unused spare cells in $count clusters, no more than their tie cells"; incr bad }
         lappend counts "$region $count"
     }
     set share [expr {100.0 * $total / $placed}]
     if {$share < 1.0 || $share > 2.0} { fail [format "%d spare cells are %.2f%% of %d placed cells" $total $share $placed]; incr bad }
-    if {!$bad} { pass [format "%d spare cells in %d clusters, %.2f%% of %d placed cells; clusters by region: %s" $total [dict size $clusters] $share $placed [join $counts ", "]] }
+    if {!$bad} {
+        pass [format "%d spare cells in %d clusters, %.2f%% of %d placed cells; clusters by region: %s" $total [dict size $clusters] $share $placed [join $counts ", "]]
+        if {[dict size $used]} { pass "[dict size $used] used spares on their listed nets, left out of the count" }
+    }
 }
 
 # Constraints of the mode: no query that finds nothing, no exception without a path
