@@ -115,9 +115,101 @@ def verdict(args):
     print("equivalence: PASS")
 
 
+def write_pairs_job(args):
+    constants = {}
+    for item in args.constant:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"constant {item} is not NAME=0 or NAME=1")
+        constants[name] = value
+
+    # Pair the registers by name and list every point that differs
+    lines = [
+        f"input_paths: {quoted([args.golden, args.candidate])}",
+        f"verilog_design1_top: {args.top}",
+        f"verilog_design2_top: {args.top}",
+        f"liberty_files: {quoted(args.lib)}",
+        "registers: paired",
+        f"clock: {quoted(args.clock)}",
+        "control_rule: off",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
+        "search: points",
+        "max_reported_differences: 1000",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        f"budget_rss_gb: {args.memory}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"equivalence: wrote {args.out}")
+
+
+def differences(args):
+    report_path = pathlib.Path(args.report)
+    if not report_path.is_file():
+        fail(f"FAIL, no report {report_path} (exit {args.status})")
+    report = json.loads(report_path.read_text())
+    print(f"equivalence: {report.get('verdict', 'no verdict')} (exit {args.status})")
+
+    # Collect the points that differ; an undecided point or another verdict fails
+    points = []
+    undecided = None
+    for reason in report.get("reasons", []):
+        if reason.get("code") != "points-left":
+            continue
+        match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reason.get("detail", ""))
+        if not match:
+            fail(f"FAIL, unread reason: {reason.get('detail')}")
+        undecided = int(match.group(2))
+        for item in reason.get("objects", []):
+            kind, _, point = item.partition(" ")
+            if kind != "differs":
+                fail(f"FAIL, point {item} is not a difference")
+            points.append(point)
+        if len(points) != int(match.group(1)):
+            fail(f"FAIL, {len(points)} points listed of {match.group(1)}")
+    if report.get("verdict") == "EQUIVALENT":
+        fail("FAIL, the netlists are equal, so the change is missing")
+    if undecided is None:
+        fail("FAIL, the report lists no points")
+    if undecided:
+        fail(f"FAIL, {undecided} points are not decided")
+
+    # Every point must belong to an expected register
+    allowed = [re.compile(pattern) for pattern in args.allow]
+    outside = [point for point in points if not any(pattern.fullmatch(point) for pattern in allowed)]
+    registers = sorted({re.sub(r"\[\d+\].*|\$.*", "", point) for point in points})
+    print(f"equivalence: {len(points)} points differ, in {', '.join(registers)}")
+    for point in outside:
+        print(f"equivalence: difference outside the change: {point}")
+    if outside:
+        fail("FAIL")
+    print("equivalence: PASS every difference is in the changed registers")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
+
+    pairs = commands.add_parser("pairs", help="write the job that lists the points where two netlists differ")
+    pairs.add_argument("--top", required=True)
+    pairs.add_argument("--golden", required=True)
+    pairs.add_argument("--candidate", required=True)
+    pairs.add_argument("--lib", action="append", required=True)
+    pairs.add_argument("--clock", action="append", required=True)
+    pairs.add_argument("--constant", action="append", default=[])
+    pairs.add_argument("--threads", type=int, required=True)
+    pairs.add_argument("--wall", type=int, required=True)
+    pairs.add_argument("--memory", type=int, required=True)
+    pairs.add_argument("--out", required=True)
+    pairs.set_defaults(run=write_pairs_job)
+
+    listed = commands.add_parser("differences", help="check that two netlists differ only at some registers")
+    listed.add_argument("--report", required=True)
+    listed.add_argument("--status", type=int, required=True)
+    listed.add_argument("--allow", action="append", required=True, help="a pattern of the points that may differ")
+    listed.set_defaults(run=differences)
 
     strip = commands.add_parser("strip", help="copy a netlist without some output ports")
     strip.add_argument("--top", required=True)
