@@ -224,25 +224,30 @@ check-floorplan: $(BUILD)/scan.odb $(BUILD)/placed.odb
 
 # Routed layout checks: wiring, supply pins, rule markers, SLVT share and slack of both modes, then the
 # floorplan check and the trunk report on the routed wires
-check-route: $(BUILD)/eco.odb
+# Run the routed checks on a database: $(call check_route,DATABASE,DRC REPORT,LOG FOLDER,FLOORPLAN CHECK SETTINGS)
+define check_route
 	@failed=0; \
 	for mode in func shift; do \
 	  items=slack; \
 	  if [[ $$mode == func ]]; then items="wiring supply drc vt slack"; fi; \
-	  echo "check_route: $$items in $$mode, log in $(BUILD)/check_route_$$mode.log"; \
-	  CHECK_DB=$(BUILD)/eco.odb CHECK_DRC=$(BUILD)/eco_drc.rpt CHECK_MODE=$$mode CHECK_ITEMS="$$items" $(PNR) $(PNR_FLAGS) scripts/check_route.tcl \
-	    > $(BUILD)/check_route_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^check_route|rror' $(BUILD)/check_route_$$mode.log || true; \
-	  echo "check: routed layout in $$mode, log in $(BUILD)/check_floorplan_routed_$$mode.log"; \
-	  CHECK_STAGE=routed CHECK_DB=$(BUILD)/eco.odb CHECK_MODE=$$mode $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
-	    > $(BUILD)/check_floorplan_routed_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^check|rror' $(BUILD)/check_floorplan_routed_$$mode.log || true; \
+	  echo "check_route: $$items in $$mode, log in $(3)/check_route_$$mode.log"; \
+	  CHECK_DB=$(1) CHECK_DRC=$(2) CHECK_MODE=$$mode CHECK_ITEMS="$$items" $(PNR) $(PNR_FLAGS) scripts/check_route.tcl \
+	    > $(3)/check_route_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^check_route|rror' $(3)/check_route_$$mode.log || true; \
+	  echo "check: routed layout in $$mode, log in $(3)/check_floorplan_routed_$$mode.log"; \
+	  $(4) CHECK_STAGE=routed CHECK_DB=$(1) CHECK_MODE=$$mode $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	    > $(3)/check_floorplan_routed_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^check|rror' $(3)/check_floorplan_routed_$$mode.log || true; \
 	done; \
-	echo "trunk_report: routed wires, log in $(BUILD)/trunk_report_routed.log"; \
-	TRUNK_DB=$(BUILD)/eco.odb TRUNK_REPORT=$(BUILD)/trunk_report_routed.txt $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl \
-	  > $(BUILD)/trunk_report_routed.log 2>&1 || failed=1; \
-	grep -E '^trunk_report|rror' $(BUILD)/trunk_report_routed.log || true; \
+	echo "trunk_report: routed wires, log in $(3)/trunk_report_routed.log"; \
+	TRUNK_DB=$(1) TRUNK_REPORT=$(3)/trunk_report_routed.txt $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl \
+	  > $(3)/trunk_report_routed.log 2>&1 || failed=1; \
+	grep -E '^trunk_report|rror' $(3)/trunk_report_routed.log || true; \
 	exit $$failed
+endef
+
+check-route: $(BUILD)/eco.odb
+	$(call check_route,$(BUILD)/eco.odb,$(BUILD)/eco_drc.rpt,$(BUILD),)
 
 # Every layout check on its bad input, made from copies of the good layout
 check-fails: $(BUILD)/routed.odb $(BUILD)/scan.odb
@@ -346,6 +351,22 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/eco.odb flow/final.tcl flow/gds.py
 	python3 flow/gds.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/final.def --work $(ECO_BUILD)/gds --out $@ 2>&1 | tee $(ECO_BUILD)/gds.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds
+
+# The project's routed checks on the changed layout: wiring, supplies, rule markers, SLVT share and slack
+# of both modes, the floorplan check with the used spares held to their list, and the trunk report
+.PHONY: eco-check-route eco-scan-shift eco-reset-check eco-checks
+eco-check-route: $(ECO_BUILD)/eco.odb
+	$(call check_route,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/eco_drc.rpt,$(ECO_BUILD),CHECK_SPARES_USED=$(ECO_BUILD)/spares_used.txt)
+
+# Scan shift through every chain of the changed netlist, traced on the changed layout
+eco-scan-shift: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/final.v
+	$(call scan_shift,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final.v,$(DFT)/scan_eco)
+
+# The four-state reset check on the patched RTL and the changed netlist
+eco-reset-check: $(ECO_BUILD)/final.v eco-sources
+	@$(MAKE) --no-print-directory reset-check-run RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_BUILD)/final.v RESET_DIR=$(DFT)/reset_eco
+
+eco-checks: eco-check-route eco-scan-shift eco-reset-check eco-equivalence eco-differences eco-differences-fails
 
 # Unit benches of the RTL and of the reference model
 UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset butterfly square
@@ -465,19 +486,27 @@ scan-shift-routed: $(BUILD)/eco.odb $(BUILD)/final.v
 RESET_OVERRIDE ?=
 RESET_RUNS ?= rtl netlist
 
+RESET_RTL ?= $(RTL)
+RESET_NETLIST ?= $(BUILD)/synth.v
+RESET_DIR ?= $(DFT)/reset
+
 reset-check: $(BUILD)/synth.v
-	@mkdir -p $(DFT)/reset
-	python3 scripts/reset_check.py --rtl "$(RTL)" --override "$(RESET_OVERRIDE)" --netlist $(BUILD)/synth.v --out $(DFT)/reset
+	@$(MAKE) --no-print-directory reset-check-run
+
+.PHONY: reset-check-run
+reset-check-run:
+	@mkdir -p $(RESET_DIR)
+	python3 scripts/reset_check.py --rtl "$(RESET_RTL)" --override "$(RESET_OVERRIDE)" --netlist $(RESET_NETLIST) --out $(RESET_DIR)
 	@failed=0; \
 	for run in $(RESET_RUNS); do \
-	  echo "reset_check: simulating the $$run, log in $(DFT)/reset/$$run.log"; \
+	  echo "reset_check: simulating the $$run, log in $(RESET_DIR)/$$run.log"; \
 	  flags=""; \
 	  if [[ $$run == netlist ]]; then flags="$(SIM_GATE_FLAGS)"; fi; \
 	  start=$$(date +%s); \
 	  status=0; \
-	  $(call SIM_RUN,$(DFT)/reset/$$run.f,reset_check_tb,1) $$flags +taps=$(TAPS) > $(DFT)/reset/$$run.log 2>&1 || status=$$?; \
-	  grep -E '^reset_check|rror' $(DFT)/reset/$$run.log | head -60 || true; \
-	  if [[ $$status -ne 0 ]] || ! grep -q '^reset_check: PASS' $(DFT)/reset/$$run.log; then \
+	  $(call SIM_RUN,$(RESET_DIR)/$$run.f,reset_check_tb,1) $$flags +taps=$(TAPS) > $(RESET_DIR)/$$run.log 2>&1 || status=$$?; \
+	  grep -E '^reset_check|rror' $(RESET_DIR)/$$run.log | head -60 || true; \
+	  if [[ $$status -ne 0 ]] || ! grep -q '^reset_check: PASS' $(RESET_DIR)/$$run.log; then \
 	    echo "reset_check: FAIL $$run (exit $$status)"; \
 	    failed=1; \
 	  fi; \
