@@ -368,6 +368,11 @@ eco-reset-check: $(ECO_BUILD)/final.v eco-sources
 
 eco-checks: eco-check-route eco-scan-shift eco-reset-check eco-equivalence eco-differences eco-differences-fails
 
+# Each check of the change on its bad input
+.PHONY: eco-fails
+eco-fails: $(ECO_BUILD)/eco.odb
+	PNR="$(PNR) $(PNR_FLAGS)" ECO_START=$(BUILD)/eco.odb ECO_BUILD=$(ECO_BUILD) bash tests/eco_fails.sh
+
 # Unit benches of the RTL and of the reference model
 UNIT_BENCHES := model fft input_packer tone_lane host fifo_reset butterfly square
 
