@@ -3,11 +3,13 @@
 #
 # Usage: run_bench.sh [RUN...]   runs named by their plusargs, e.g. "+test=host +seed=2"
 # BENCH_RTL, if set, lists the design files to build in place of the RTL. GRADE (625 or 680) picks the
-# design file, whose first clock gives the bench's period.
+# design file, whose first clock gives the bench's period. BENCH_DESIGN, if set, names another design
+# file, whose "bench" section then gives the bench sources, include folders and runs. BENCH_BUILD, if
+# set, is the build folder in place of build/bench, and BENCH_JOBS the compile jobs (4 when unset).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 objects=$build/obj
 logs=$build/logs
 mkdir -p "$objects" "$logs"
@@ -26,12 +28,22 @@ runs=(
   "+test=disabled"
   "+test=ahb"
 )
+# runs of another design file
+design_file=${BENCH_DESIGN:-design_${GRADE:-625}.json}
+if [[ -n ${BENCH_DESIGN:-} ]]; then
+  if [[ ! -f $design_file ]]; then
+    echo "no design file $design_file"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  mapfile -t runs < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    "$design_file")
+fi
 if [[ $# -gt 0 ]]; then
   runs=("$@")
 fi
 
 # period of the grade, from its design file
-design_file=design_${GRADE:-625}.json
 if [[ ! -f $design_file ]]; then
   echo "no design file $design_file for grade ${GRADE:-625}"
   echo "0 passed, ${#runs[@]} failed"
@@ -58,12 +70,27 @@ else
 fi
 
 bench=(tb/macros/*.sv tb/cells/asap7_cells.sv model/rx_model_pkg.sv tb/rx_lane_tb_pkg.sv tb/rx_lane_tb.sv)
+includes=(-Itb)
+
+# bench sources and include folders of another design file
+if [[ -n ${BENCH_DESIGN:-} ]]; then
+  mapfile -t listed < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+    "$design_file")
+  mapfile -t folders < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["inc"]))' \
+    "$design_file")
+  bench=(tb/macros/*.sv tb/cells/asap7_cells.sv "${listed[@]}")
+  includes=()
+  for folder in "${folders[@]}"; do
+    [[ -n $folder ]] && includes+=("-I$folder")
+  done
+  echo "bench of $design_file: ${listed[*]}, include ${folders[*]}"
+fi
 
 # build
 echo "building the bench in $objects"
 start=$(date +%s.%N)
-if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Itb --top-module rx_lane_tb --Mdir "$objects" -o rx_lane_tb \
+if ! verilator --binary --timing --assert -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    "${includes[@]}" --top-module rx_lane_tb --Mdir "$objects" -o rx_lane_tb \
     "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"

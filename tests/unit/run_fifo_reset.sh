@@ -5,10 +5,16 @@
 # BUILD_DIR, if set, is the build folder in place of build/fifo_reset. RX_PERIODS lists the
 # rx_clk periods in picoseconds at which each seed runs (625 and 680 when unset). After the
 # seeds, the bench also runs at the first period on copies of the RTL with each bad input
-# below, and each must fail.
+# below, and each must fail. FIFO_RESET_SOURCES, if set, is a folder that holds rtl/ and
+# tests/unit/tb_rx_fifo_reset.sv in place of the project's, such as a patched copy.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+sources_root=${FIFO_RESET_SOURCES:-$root}
+if [[ ! -d $sources_root/rtl || ! -f $sources_root/tests/unit/tb_rx_fifo_reset.sv ]]; then
+  echo "no rtl/ or tests/unit/tb_rx_fifo_reset.sv in $sources_root"
+  exit 1
+fi
 build=${BUILD_DIR:-$root/build/fifo_reset}
 seeds=("$@")
 if [[ ${#seeds[@]} -eq 0 ]]; then
@@ -58,7 +64,7 @@ write_list() {
     echo "$rtl/$file" >> "$list"
   done
   printf '%s\n' "$root/tb/cells/asap7_cells.sv" "$root/tb/macros/fakeregfile_64x64.sv" \
-    "$root/tests/unit/tb_rx_fifo_reset.sv" >> "$list"
+    "$sources_root/tests/unit/tb_rx_fifo_reset.sv" >> "$list"
 }
 
 # the simulator's command line, from the make include of the tools
@@ -85,7 +91,7 @@ run_seed() {
 }
 
 mkdir -p "$build"
-write_list "$root/rtl" "$build/files.f"
+write_list "$sources_root/rtl" "$build/files.f"
 
 for period in "${periods[@]}"; do
   mkdir -p "$build/p$period"
@@ -105,7 +111,7 @@ for entry in "${cases[@]}"; do
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   for file in "${sources[@]}"; do
-    cp "$root/rtl/$file" "$dir/rtl/$file"
+    cp "$sources_root/rtl/$file" "$dir/rtl/$file"
   done
   echo "bad input $patch_name at rx_clk $period ps, log in $dir/run.log"
   if ! (cd "$dir" && patch -p0 --quiet --no-backup-if-mismatch < "$root/tests/cases/$patch_name"); then
@@ -115,7 +121,7 @@ for entry in "${cases[@]}"; do
   fi
   changed=0
   for file in "${sources[@]}"; do
-    cmp -s "$root/rtl/$file" "$dir/rtl/$file" || changed=1
+    cmp -s "$sources_root/rtl/$file" "$dir/rtl/$file" || changed=1
   done
   if [[ $changed -eq 0 ]]; then
     echo "  the patch changed nothing"

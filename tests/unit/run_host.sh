@@ -4,10 +4,16 @@
 # Usage: run_host.sh [DIR]   files in DIR replace the rtl/ files of the same name
 # BUILD_DIR, if set, is the build folder in place of build/host. SEEDS lists the seeds (SEED
 # names a single one; 1 to 4 when neither is set), and RX_PERIODS the rx_clk periods in
-# picoseconds at which each seed runs (625 and 680 when unset).
+# picoseconds at which each seed runs (625 and 680 when unset). HOST_SOURCES, if set, is a folder that
+# holds rtl/ and tests/unit/rx_host_tb.sv in place of the project's, such as a patched copy.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+sources_root=${HOST_SOURCES:-$root}
+if [[ ! -d $sources_root/rtl || ! -f $sources_root/tests/unit/rx_host_tb.sv ]]; then
+  echo "no rtl/ or tests/unit/rx_host_tb.sv in $sources_root"
+  exit 1
+fi
 override=${1:-}
 build=${BUILD_DIR:-$root/build/host}
 sources=(rx_pkg rx_clocking_pkg rx_sync rx_clock_gate rx_clock_mux rx_clocking rx_ahb_rx rx_ahb rx_regs)
@@ -33,10 +39,13 @@ for name in "${sources[@]}"; do
     echo "replacing $name.sv with $override/$name.sv"
     files+=("$override/$name.sv")
   else
-    files+=("$root/rtl/$name.sv")
+    files+=("$sources_root/rtl/$name.sv")
   fi
 done
-files+=("$root/tests/unit/rx_host_tb.sv")
+files+=("$sources_root/tests/unit/rx_host_tb.sv")
+if [[ -n ${HOST_SOURCES:-} ]]; then
+  echo "host bench and RTL from $sources_root"
+fi
 
 if [[ -n $override ]]; then
   objects=$build/obj_replaced
