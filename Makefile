@@ -383,6 +383,15 @@ unit:
 	  env -u BUILD_DIR bash tests/unit/run_$$bench.sh || exit 1; \
 	done
 
+# The unit benches of release 2.1: those of the register unit on the patched copies, the others as in 2.0
+.PHONY: eco-unit
+eco-unit: eco-sources
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "== unit bench $$bench, release 2.1"; \
+	  env -u BUILD_DIR HOST_SOURCES=$(CURDIR)/$(ECO_SRC) FIFO_RESET_SOURCES=$(CURDIR)/$(ECO_SRC) \
+	    MODEL_FILE=$(CURDIR)/$(ECO_SRC)/model/rx_model_pkg.sv bash tests/unit/run_$$bench.sh || exit 1; \
+	done
+
 # Unit benches on the mutants in tests/cases that the lane bench cannot kill. Each bench must pass
 # on the RTL and fail with its expected check on a patched copy. MUTANTS may name some of them.
 MUTANTS ?=
@@ -407,6 +416,15 @@ gatesim-starts-fails:
 function:
 	signoff run signoff/rx_lane.toml -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# The same for release 2.1, on the patched copies
+.PHONY: eco-function eco-design-files
+eco-function: eco-sources
+	signoff run signoff/rx_lane_eco.toml -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j 8
+
+# The design files of 2.1 against their source
+eco-design-files:
+	python3 $(ECO)/design_files.py --check
+
 # Feed points of the supply bumps for sign-off's drop analysis, from the final DEF
 .PHONY: bump-sources
 bump-sources: $(BUILD)/final.def
@@ -422,23 +440,26 @@ mutant-proofs:
 mutant-proofs-quick:
 	SKIP_SLICER_PROOF=1 bash tests/formal/run_mutant_proofs.sh
 
-# Every stage to GDS, the whole sign-off run with the release bars, then the project's own checks;
-# the verdict is the sign-off run's last line, and each check below must pass too
+# Every stage to GDS and the change of release 2.1, then the whole sign-off run of 2.1 with the release
+# bars, its other grade and the project's own checks on its layout, then 2.0's configuration on the start
+# of the change. The verdicts are the runs' last lines, and each check below must pass too.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-other-grade
-signoff: gds
+signoff: gds eco-gds
 	@status=0; \
+	signoff run signoff/rx_lane_eco.toml -D grade=$(GRADE) -j 4 --release $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-other-grade eco-checks eco-fails hold-classes area-classes mutant-proofs unit-mutants gatesim-starts \
+	  GATESIM_DIR=build/signoff/rx_lane_eco/gatesim || status=1; \
 	signoff run signoff/rx_lane.toml -D grade=$(GRADE) -j 4 --release $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-other-grade check-route scan-shift-routed reset-check equivalence hold-classes area-classes mutant-proofs unit-mutants gatesim-starts || status=1; \
 	exit $$status
 
-# Timing, power and drop of the same layout at the other grade, in a folder of its own. An --only run
-# ends in SIGNOFF PARTIAL when its checks pass, so the target also fails on any failed check.
+# Timing, power and drop of 2.1's layout at the other grade, in a folder of its own. An --only run ends
+# in SIGNOFF PARTIAL when its checks pass, so the target also fails on any failed check.
 OTHER_GRADE := $(if $(filter 625,$(GRADE)),680,625)
-OTHER_OUT := build/signoff/rx_lane_$(OTHER_GRADE)
-signoff-other-grade: gds
+OTHER_OUT := build/signoff/rx_lane_eco_$(OTHER_GRADE)
+signoff-other-grade: eco-gds
 	@mkdir -p $(OTHER_OUT)
-	signoff run signoff/rx_lane.toml -D grade=$(OTHER_GRADE) -j 4 --only timing,power,ir --out $(OTHER_OUT) \
+	signoff run signoff/rx_lane_eco.toml -D grade=$(OTHER_GRADE) -j 4 --only timing,power,ir --out $(OTHER_OUT) \
 	  2>&1 | tee build/signoff_other_grade.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff_other_grade.log \
 	  || { echo "signoff-other-grade: FAIL the run at $(OTHER_GRADE) ps did not end in SIGNOFF PARTIAL"; exit 1; }
@@ -452,8 +473,10 @@ design-grades:
 	python3 scripts/design_grade.py --grade 680 --check
 	bash tests/design_grade_fails.sh
 
-# What continuous integration runs on every landing
-ci: design-grades unit function mutant-proofs-quick area-classes-fails gatesim-starts-fails place ir check-floorplan scan-shift reset-check early cts route eco gds scan-shift-routed check-fails check-route equivalence area-classes
+# What continuous integration runs on every landing: the function checks and the routed checks of
+# release 2.1, on the 2.0 layout that it changes
+ci: design-grades eco-design-files eco-unit eco-function mutant-proofs-quick area-classes-fails gatesim-starts-fails \
+  place ir check-floorplan scan-shift early cts route eco gds eco-counters eco-gds check-fails eco-checks eco-fails area-classes
 
 # Scan shift of the stitched netlist, and the four-state reset check
 DFT := build/dft
@@ -522,11 +545,13 @@ reset-check-run:
 # Equivalence of the routed netlist with the RTL
 include tools/equivalence.mk
 
-# Hand-off views of the final layout, each read back by the timer or the layout tool
+# Hand-off views of the final layout, each read back by the timer or the layout tool. They are release
+# 2.1's, made from the changed layout.
+VIEWS_BUILD := $(ECO_BUILD)
 VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LOGS := $(VIEWS)/logs
-VIEWS_FROM := $(BUILD)/eco.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+VIEWS_FROM := $(VIEWS_BUILD)/eco.odb $(VIEWS_BUILD)/final.def $(VIEWS_BUILD)/final.v $(VIEWS_BUILD)/final.gds
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Largest difference between the Liberty model and flat timing, in ps. Table interpolation alone parts
 # them by under half a picosecond, while a lost derate, a port driver in the arcs or a view of the wrong
@@ -536,7 +561,7 @@ VIEWS_TOLERANCE := 3
 # Run a step with its log, showing its own lines: $(call views_step,NAME,COMMAND)
 define views_step
 	@echo "views: $(1), log in $(VIEWS_LOGS)/$(1).log"
-	@$(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
+	@BUILD_DIR=$(VIEWS_BUILD) $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
 	  || { grep -E '^(views|check_views|trunk_report)|rror' $(VIEWS_LOGS)/$(1).log | tail -30; echo "views: FAIL $(1)"; exit 1; }
 	@grep -E '^(views|check_views|trunk_report)' $(VIEWS_LOGS)/$(1).log || true
 endef
@@ -544,7 +569,7 @@ endef
 # Time the model against flat timing at a corner: $(call views_timing,CORNER)
 define views_timing
 	$(call views_step,timing_flat_$(1),VIEWS_SIDE=flat VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_WORK)/rx_lane_func_model.sdc \
-	  VIEWS_DB=$(BUILD)/eco.odb VIEWS_FIGURES=$(VIEWS_WORK)/flat_$(1).txt $(PNR) $(PNR_FLAGS) scripts/check_views_timing.tcl)
+	  VIEWS_DB=$(VIEWS_BUILD)/eco.odb VIEWS_FIGURES=$(VIEWS_WORK)/flat_$(1).txt $(PNR) $(PNR_FLAGS) scripts/check_views_timing.tcl)
 	$(call views_step,timing_model_$(1),VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_WORK)/rx_lane_func_model.sdc \
 	  VIEWS_LIB=$(VIEWS)/rx_lane_$(1).lib VIEWS_FIGURES=$(VIEWS_WORK)/model_$(1).txt $(PNR) $(PNR_FLAGS) scripts/check_views_timing.tcl)
 	$(call views_step,compare_$(1),python3 scripts/check_views_compare.py --corner $(1) --tolerance $(VIEWS_TOLERANCE) \
@@ -561,7 +586,7 @@ define views_sdc
 endef
 
 # The flow runs only where a final file is missing, so that a finished layout is taken as it stands
-views: gds
+views: eco-gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
 	@date +%s > $(VIEWS_WORK)/start
@@ -570,8 +595,8 @@ views: gds
 	$(call views_step,corner_ff,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=ff $(PNR) $(PNR_FLAGS) flow/views/corner.tcl)
 	$(call views_step,sdc_func,VIEWS_DIR=$(VIEWS) VIEWS_MODE=func $(PNR) $(PNR_FLAGS) flow/views/sdc.tcl)
 	$(call views_step,sdc_shift,VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift $(PNR) $(PNR_FLAGS) flow/views/sdc.tcl)
-	@cp $(BUILD)/final.gds $(VIEWS)/rx_lane.gds
-	@echo "views: copied $(BUILD)/final.gds, the merged layout of sign-off, to $(VIEWS)/rx_lane.gds"
+	@cp $(VIEWS_BUILD)/final.gds $(VIEWS)/rx_lane.gds
+	@echo "views: copied $(VIEWS_BUILD)/final.gds, the merged layout of sign-off, to $(VIEWS)/rx_lane.gds"
 	$(call views_step,compare_spef,python3 scripts/check_views_spef.py $(VIEWS)/rx_lane_ss.spef $(VIEWS)/rx_lane_ff.spef)
 	$(call views_step,check_gds,$(VIEWS_PYTHON) scripts/check_views_gds.py --gds $(VIEWS)/rx_lane.gds --top $(TOP) \
 	  --die "$$(sed -n 's/^die {\(.*\)}$$/\1/p' $(VIEWS_WORK)/layout.txt)")
@@ -590,7 +615,7 @@ views: gds
 	  $(PNR) $(PNR_FLAGS) scripts/check_views.tcl)
 	$(call views_sdc,func)
 	$(call views_sdc,shift)
-	$(call views_step,trunk_report,TRUNK_DB=$(BUILD)/eco.odb TRUNK_REPORT=$(VIEWS)/trunk_report.txt \
+	$(call views_step,trunk_report,TRUNK_DB=$(VIEWS_BUILD)/eco.odb TRUNK_REPORT=$(VIEWS)/trunk_report.txt \
 	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl)
 	$(call views_timing,ss)
 	$(call views_timing,ff)
