@@ -425,6 +425,70 @@ The first whole sign-off run at 625 ps added row 29.
      - The whole sign-off runs of release 2.0 (run record "Sign-off of
        release 2.0")
 
+The plan of release 2.1, a change of the statistics counters in metal on the
+2.0 layout, was reviewed in the same way and added rows 30 to 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - A read that clears while a write still clears leaves 2.0's software,
+       which reads a counter and then writes it, losing the events between
+       the two accesses, about ten words an overrun.
+     - high
+     - Writes to the counters do nothing; a read clears in the cycle that
+       answers it, and an event of that cycle counts into the next
+       interval.
+     - The lane bench's run ``+test=counters`` (patched bench): each counter
+       polled by read and by read then write at every phase while streaming
+       and in an overrun, with the sum of the reads against the model's
+       events. It fails on 2.0's RTL (224 of 695 dropped words lost) and
+       passes on 2.1's at 625 and 680 ps.
+   * - 31
+     - An incremental route moves neighbours and the rx_clk trunk, while the
+       frozen check of the clock tree compares only cells, places and sinks,
+       and the margins are small (hold +1.8 ps at FF, hold skew 52.8 of
+       60 ps at SS).
+     - high
+     - Only the nets whose connections change are routed, in a session where
+       every other net is held as special wiring; the ``nets_rerouted`` goal
+       and the held layers V6 to M9 bound the change.
+     - ``make eco-counters`` (38 nets rerouted, no other wire changed), the
+       frozen check and goals, the trunk report and sign-off's timing at
+       both grades on the changed layout (run record "Counter change in
+       metal on the 2.0 layout")
+   * - 32
+     - Continuous integration had 188 s left, less than the routed checks of
+       a second database take.
+     - medium
+     - CI runs the function and routed checks of 2.1 only; 2.0's
+       configuration runs in ``make signoff``.
+     - ``.ci/run`` on a clean clone with an empty home (release note of 2.1)
+   * - 33
+     - Sign-off's lock fails on a configuration that has no locked limits
+       file of its own name.
+     - medium
+     - The lane's limits are locked again as ``rx_lane_eco.limits.toml``,
+       which ``signoff/rx_lane_eco.toml`` includes.
+     - ``signoff run signoff/rx_lane_eco.toml --only lock``, in CI and in
+       the whole runs
+   * - 34
+     - The floorplan check fails every used spare and still counts it as a
+       spare.
+     - medium
+     - The change writes the list of the spares that it used, with the net
+       of each pin; the check holds them to it, leaves them out of the spare
+       share and still requires unused spares in every region.
+     - ``make eco-check-route`` on the changed layout (2,185 spares left,
+       12 used on their listed nets), and ``make eco-fails`` with a used
+       spare left off the list
+
 Lesser points of the review were settled in the specification: the FIFO
 reset copy's lead of 250 ps, the gate enable margin of about 325 ps and the
 ADC half-cycle path of 312.5 ps (Period budget), the ADC input delay that
@@ -435,4 +499,8 @@ memories' shortfall as an estimate of their own. The faults' patches still
 apply, because the RTL is unchanged. The duplicated ``set_dont_use`` of the
 clock cells in the tree stage is removed. Barring the clock inverters from
 data repair cost about 3,000 placed cells, so it is not applied (row 28's
-run record).
+run record). For 2.1, ``make eco-equivalence`` and ``make eco-reset-check``
+read the patched RTL and the changed netlist, the spares are taken from the
+2.0 database rather than from the counts of release 1.2, and a change that
+metal alone could not time would have fallen back to an ECO that adds only
+the cells it needs.

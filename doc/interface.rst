@@ -250,31 +250,49 @@ ignored on write.
      - 0 overflow
      - W1C
      - 0
-     - a FIFO word was dropped
+     - a FIFO word was dropped; a drop in the cycle of the clear sets it
+       again
    * - 0x0014
      - ``DROPPED_WORDS``
      - 15:0
-     - RC on write
+     - RC
      - 0
-     - FIFO words dropped, saturating; any write clears
+     - FIFO words dropped since the last read, saturating
    * - 0x0018
      - ``DROPPED_SYMBOLS``
      - 15:0
-     - RC on write
+     - RC
      - 0
-     - symbols dropped by the schedule, saturating; any write clears
+     - symbols dropped by the schedule since the last read, saturating
    * - 0x001C
      - ``SYMBOL_COUNT``
      - 31:0
-     - RC on write
+     - RC
      - 0
-     - symbol starts, wrapping; any write clears
+     - symbol starts since the last read, wrapping
    * - 0x0020
      - ``CONFIG``
      - 2:0
      - RO
      - TAPS
      - tap count of this build
+
+The three counters are cleared by reading them (RC). The register unit
+takes the count and clears the counter in the same rx_clk cycle, the cycle
+in which it answers the read, so no event between two reads is lost: the
+values returned by the reads of a counter, plus its value at the end, add up
+to its events since reset (the dropped counters below saturation), whatever
+the phase of the reads and whatever is written. A read that the bridge
+withdraws before the register unit answers it, after an ``hresetn`` in
+mid-transfer, clears nothing. A read whose answer is lost to an ``hresetn``
+after the register unit has answered it has cleared its count, and that
+count is lost. The next read returns the events after it.
+
+Release 2.0 cleared the counters on any write and ``STATUS.overflow`` on a
+write of 1, with the clear winning over an event in the same cycle, so the
+usual sequence of a read followed by a write lost every event between the
+two accesses. Software written for 2.0 still works with 2.1, since the write
+that follows the read no longer clears, and it loses no event.
 
 Memory map
 ~~~~~~~~~~
@@ -377,8 +395,13 @@ Where requests meet
    * - push and pop in the same period
      - both take effect; the write side sees the pop 2 to 4 rx_clk cycles
        late
-   * - counter increment and host clear in the same cycle
-     - the clear wins
+   * - counter event in the cycle in which a read of the counter is answered
+     - the read returns the count before the event, and the counter holds 1
+       after it
+   * - FIFO word dropped in the cycle of a write of 1 to ``STATUS``
+     - ``STATUS.overflow`` stays 1
+   * - write to ``DROPPED_WORDS``, ``DROPPED_SYMBOLS`` or ``SYMBOL_COUNT``
+     - answered OKAY, no effect
 
 Resets
 ------

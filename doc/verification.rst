@@ -227,6 +227,91 @@ Runs
 ``host`` and ``offsets`` run with seeds 1 and 2, which choose the tones,
 the steps, the gap lengths and the symbol phases.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the statistics counters (interface document, section
+Registers) in metal on the 2.0 layout, so the locked bench and model stay as
+they are and 2.1's copies are patched: ``eco/counters/bench.patch`` and
+``eco/counters/model.patch``, which ``make eco-sources`` applies in
+``build/rx_lane_eco/src``. Sign-off's design files of 2.1
+(``eco/counters/design_625.json`` and ``design_680.json``) name those copies.
+Run the bench of 2.1 with::
+
+    make eco-sources
+    BENCH_DESIGN=eco/counters/design_625.json BENCH_BUILD=build/bench_eco_625 bash tests/run_bench.sh
+
+The patch changes four expectations that 2.1 alters, each where the 2.0
+bench expected a write to clear or a read to leave a count:
+
+* ``check_counters`` in ``rx_lane_tb_common.svh`` and the ``SYMBOL_COUNT``
+  check while disabled in ``rx_lane_tb_control.svh`` clear the model's
+  copies of ``SYMBOL_COUNT`` and ``DROPPED_SYMBOLS`` with each read;
+* the write of ``SYMBOL_COUNT`` in ``rx_lane_tb_host.svh`` no longer clears
+  the model's count;
+* ``DROPPED_WORDS`` reads 0 after the read that returned the drop count in
+  ``rx_lane_tb_stream.svh``.
+
+It adds the run ``+test=counters`` (``tb/rx_lane_tb_counters.svh``), the
+twelfth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule checked
+   * - ``SYMBOL_COUNT`` polled 36 times while streaming, once at each symbol
+       phase, by reads and by a read then a write; ``DROPPED_WORDS`` polled
+       the same way in an overrun with every tone loaded;
+       ``DROPPED_SYMBOLS`` polled four times each way
+     - the reads plus the final value add up to the model's events since
+       the rx reset
+   * - a sparse bit-loading page that makes one word and one drop a
+       symbol, with a read of ``DROPPED_WORDS`` and ``STATUS``, a read of
+       ``SYMBOL_COUNT`` and a write of ``STATUS`` each swept over the
+       cycles around the drop and the symbol start
+     - an event in the cycle of a clearing read counts into the next
+       interval; a drop in the cycle of a ``STATUS`` clear leaves
+       ``overflow`` at 1
+   * - writes of non-zero values to the three counters
+     - answered OKAY, no effect
+   * - hresetn swept over a read of a counter
+     - a read answered before the reset cleared its count; one whose answer
+       the reset lost also cleared it, and the next read starts after it
+   * - rx and host resets in mid-read
+     - the Resets table of the interface document
+   * - the ledger of every read since the rx reset, checked after each case
+     - no event is lost between reads
+
+Saturation at 0xFFFF and the 32-bit wrap are too far for the lane bench's
+time budget, which may not reach inside the lane either. The host unit bench
+(``eco/counters/unit.patch`` on ``tests/unit/rx_host_tb.sv``) forces the
+counters near both and reads them there, and sweeps hresetn over a clearing
+read. The FIFO-reset unit bench takes a read's value off its expected drop
+count. ``make eco-unit`` runs the unit benches of 2.1.
+
+On 2.0's RTL the counters run fails and shows the losses that the change
+mends::
+
+    SYMBOL_COUNT polled by read then write: 28 of 85 events lost (reads 56, final 1)
+    DROPPED_WORDS polled by read then write in an overrun: 36 polls (34 nonzero) add up to 432, 39 left after them, 695 events, 224 lost
+    STATUS write of 1 in the cycle of a dropped word (offset -132): overflow reads 0 after it
+
+The runs fifo, swap and disabled fail there too, on the changed
+expectations. On 2.1's RTL all 12 runs pass at 625 and 680 ps. The sign-off
+fault ``tests/cases/fault_counters_2_0.patch`` puts 2.0's counters back into
+the patched copy, and the same four runs fail on it.
+
+Two weaknesses are known. A read clears only when the register unit
+acknowledges it (``command_live`` and ``req_valid`` in its DECODE cycle),
+but no bench can withdraw a request in that cycle: the bridge's reset
+copies arrive on hclk edges, and the unit's hresetn sweep saw 60 reads
+acknowledged and cleared, 4 that left the count and none withdrawn at
+DECODE. A hand-made mutant without that term therefore survives both
+benches. And sign-off measured the twelve runs at 41 s in all on a loaded
+machine, over the 40 s that its bench check asks for; the counters run
+takes 9.1 s of them, most of it in loading every tone.
+
 Use of the model
 ----------------
 
