@@ -15,3 +15,19 @@ rx_lane,setup_slack_ns,0.019924
 rx_lane,synth_cells,130942
 rx_lane,timed_endpoints,174544
 rx_lane,wire_length_um,716948
+rx_lane_eco,bench_cycles_per_symbol,36
+rx_lane_eco,bench_workload_end_ns,17461
+rx_lane_eco,bench_workload_start_ns,12968
+rx_lane_eco,cell_area_um2,24395.1
+rx_lane_eco,core_area_um2,47925.2
+rx_lane_eco,die_area_um2,49432.1
+rx_lane_eco,excepted_endpoints,224
+rx_lane_eco,exceptions,21
+rx_lane_eco,hold_slack_ns,0.001797
+rx_lane_eco,max_delays_ns,0.625
+rx_lane_eco,period_ns,0.625
+rx_lane_eco,power_mw,158.053
+rx_lane_eco,setup_slack_ns,0.015252
+rx_lane_eco,synth_cells,130491
+rx_lane_eco,timed_endpoints,174544
+rx_lane_eco,wire_length_um,717381
