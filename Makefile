@@ -447,7 +447,7 @@ mutant-proofs-quick:
 # of the change. The verdicts are the runs' last lines, and each check below must pass too.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-other-grade
-signoff: gds eco-gds
+signoff: gds eco-gds eco-synth
 	@status=0; \
 	signoff run signoff/rx_lane_eco.toml -D grade=$(GRADE) -j 4 --release $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-other-grade eco-checks eco-fails hold-classes area-classes mutant-proofs unit-mutants gatesim-starts \
@@ -459,7 +459,7 @@ signoff: gds eco-gds
 # in SIGNOFF PARTIAL when its checks pass, so the target also fails on any failed check.
 OTHER_GRADE := $(if $(filter 625,$(GRADE)),680,625)
 OTHER_OUT := build/signoff/rx_lane_eco_$(OTHER_GRADE)
-signoff-other-grade: eco-gds
+signoff-other-grade: eco-gds eco-synth
 	@mkdir -p $(OTHER_OUT)
 	signoff run signoff/rx_lane_eco.toml -D grade=$(OTHER_GRADE) -j 4 --only timing,power,ir --out $(OTHER_OUT) \
 	  2>&1 | tee build/signoff_other_grade.log
