@@ -134,13 +134,16 @@ max = 47925.4
 figure = "placed_cells"
 max = 146000
 
-# the memory models' read and write check, once armed and never skipped
+# the memory models' read and write check, once armed and never skipped. The patches change rtl/,
+# so the patched copies that 2.1's design reads are made again from it.
 [[fault]]
 patch = "tests/cases/fault_power_same_address.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_power_never_idle.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # the 2.0 counters restored in the patched copy
