@@ -290,6 +290,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 eco-synth: $(ECO_BUILD)/synth.v
 
 $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/sources.stamp $(SYNTH_SCRIPT) $(SDC) tools/tools.mk FORCE
+	@mkdir -p $(ECO_BUILD)
 	$(call stamp,TAPS=$(TAPS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
@@ -313,6 +314,7 @@ ECO_INPUTS := $(wildcard $(ECO)/*.tcl $(ECO)/*.py) $(ECO)/start.sha256 flow/sett
 eco-counters: $(ECO_BUILD)/eco.odb
 
 $(ECO_BUILD)/eco.stamp: $(BUILD)/eco.odb $(ECO_INPUTS) FORCE
+	@mkdir -p $(ECO_BUILD)
 	$(call stamp,ECO_ROUTE_TOP=$(ECO_ROUTE_TOP) ECO_HELD_LAYERS=$(ECO_HELD_LAYERS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
