@@ -869,7 +869,8 @@ to the counters has no effect. A word dropped in the cycle of a write of 1
 to ``STATUS`` leaves ``overflow`` set. The lane reset still clears
 everything. In release 2.0 a write cleared the counters and a host clear won
 over an event in the same cycle. The change was made in metal on the 2.0
-layout, as described in the run record of the counter change.
+layout, as described in the run record "Counter change in metal on the
+2.0 layout".
 
 ``sym_page`` is the active page XOR the
 pending swap, taken by the transform with ``fft_first``. A swap requested in

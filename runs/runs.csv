@@ -55,3 +55,9 @@ signoff_2_0,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typi
 grade_680,rx_lane,signoff,2,74.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"sign-off's timing, power and ir at 680 ps on the layout of 79e9e1e (byte-identical scratch build): 10 passed; power 154.07 mW; drop VDD 1.64% VSS 2.11%"
 ci_57bb7c5,rx_lane,ci,2,19.8,0.0,3.1,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of 57bb7c5 with HOME unset: passed in 1612 s beside a whole sign-off run; unit benches at both grades"
 release_2_0,rx_lane,signoff,2,19.9,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"make signoff of f482672 in the clone of the record run (every stage up to date): signoff run --release SIGNOFF PASS, 30 passed, record 18 of 18, 3191 s; 680 ps timing, power and ir 10 passed; own checks passed, gatesim_starts 440 of 440; exit 0 after 5094 s"
+eco_counters,rx_lane_eco,eco,2,15.1,0.0,3.2,0,0,24395,58.17,141171,estimate (typical view +10%),"make eco-counters on a clean 2.0 build (b6d6c19 in an empty clone): 12 spare cells, 38 nets rerouted on M2-M5 with every other net held, 0 router violations, V6-M9 unchanged; layout timing of the extracted wires at 625 ps (680 ps: +70.1)"
+eco_layout,rx_lane_eco,signoff,2,15.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"sign-off's logic, timing, layout and decks groups on the same build before the bench patch: 22 passed; frozen 11 of 11 with 0 cells added, removed, moved or resized and 38 nets rerouted; power 158.05 mW; drop VDD 1.66% VSS 2.15%"
+eco_680,rx_lane_eco,signoff,2,70.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"sign-off's timing, power and ir at 680 ps on the changed layout: 10 passed; power 154.08 mW; drop VDD 1.64% VSS 2.11%"
+record_2_1,rx_lane_eco,signoff,2,15.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"signoff run signoff/rx_lane_eco.toml -j 4 --record on the same build: SIGNOFF FAIL, 29 passed, faults not run (the disk was full when the project was copied); record of 16 figures written; 4586 s beside CI and the 680 ps run"
+faults_2_1,rx_lane_eco,signoff,2,,,,,,,,,,"--only faults after space was freed: 1 of 3; the two memory-model faults patch rtl/, which 2.1's design does not read, so their bench passed; fixed by a build step that makes the patched copies again (df8b268)"
+ci_b6d6c19,rx_lane_eco,ci,2,15.1,0.0,3.2,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of b6d6c19 with HOME unset: passed in 2146 s beside the record run and the 680 ps run"
