@@ -61,3 +61,5 @@ eco_680,rx_lane_eco,signoff,2,70.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typi
 record_2_1,rx_lane_eco,signoff,2,15.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"signoff run signoff/rx_lane_eco.toml -j 4 --record on the same build: SIGNOFF FAIL, 29 passed, faults not run (the disk was full when the project was copied); record of 16 figures written; 4586 s beside CI and the 680 ps run"
 faults_2_1,rx_lane_eco,signoff,2,,,,,,,,,,"--only faults after space was freed: 1 of 3; the two memory-model faults patch rtl/, which 2.1's design does not read, so their bench passed; fixed by a build step that makes the patched copies again (df8b268)"
 ci_b6d6c19,rx_lane_eco,ci,2,15.1,0.0,3.2,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of b6d6c19 with HOME unset: passed in 2146 s beside the record run and the 680 ps run"
+release_2_1,rx_lane_eco,signoff,2,15.3,0.0,1.8,0,0,24395,58.17,141171,estimate (typical view +10%),"make signoff of ab3fa2f in a new empty clone: signoff run signoff/rx_lane_eco.toml --release SIGNOFF PASS, 31 passed, record 18 of 18, faults 3 of 3; 680 ps timing, power and ir 10 passed; own checks passed, gatesim_starts 480 of 480; 2.0's configuration --release SIGNOFF PASS, 30 passed, record 18 of 18; exit 0 after 9920 s"
+ci_b709e5b,rx_lane_eco,ci,2,15.1,0.0,3.2,0,0,,,141171,estimate (typical view +10%),".ci/run on a clean clone of b709e5b with HOME unset: passed in 1702 s beside make signoff"
