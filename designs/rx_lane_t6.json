@@ -102,7 +102,8 @@
       "+test=fifo",
       "+test=swap",
       "+test=disabled",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=counters"
     ],
     "defines": {
       "RX_TAPS": "6"

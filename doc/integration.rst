@@ -340,7 +340,7 @@ The first ADC word taken after ``rx_rst_n`` rises is the one launched at the
 second rising edge of rx_clk at which ``rx_rst_n`` is high. ``fec_valid``
 rises with the first word written after the FIFO leaves reset.
 
-From release 2.1 the statistics counters (``DROPPED_WORDS``,
+The statistics counters (``DROPPED_WORDS``,
 ``DROPPED_SYMBOLS`` and ``SYMBOL_COUNT``) are cleared by reading them, in
 the rx_clk cycle that answers the read. Poll them by reads alone. If
 ``hresetn`` falls after the lane has answered a read but before the answer
@@ -348,7 +348,7 @@ reaches the bus, that read's count is lost, because the counter was cleared
 when the answer was taken. Software that keeps totals should therefore
 treat a bus reset in mid-read as a gap in its statistics. Writes to the
 counters are answered OKAY and ignored, so drivers written for release 2.0,
-which read a counter and then wrote it to clear it, lose no event on 2.1.
+which read a counter and then wrote it to clear it, lose no event.
 
 Scan
 ----

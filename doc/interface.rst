@@ -291,8 +291,8 @@ count is lost. The next read returns the events after it.
 Release 2.0 cleared the counters on any write and ``STATUS.overflow`` on a
 write of 1, with the clear winning over an event in the same cycle, so the
 usual sequence of a read followed by a write lost every event between the
-two accesses. Software written for 2.0 still works with 2.1, since the write
-that follows the read no longer clears, and it loses no event.
+two accesses. Software written for 2.0 still works, since the write that
+follows the read does not clear, and it loses no event.
 
 Memory map
 ~~~~~~~~~~

@@ -1363,8 +1363,7 @@ Six-tap lane (release 3.0)
 The six-tap lane is a derivative of the same function at T = 6, the tap count of the original plan,
 for the longer links of the 20 to 40 km range. It holds 42 memories, runs rx_clk at 680 ps only,
 and keeps the ports, registers (``CONFIG`` reads 6), throughput, modes and bench of the lane. Its
-function is the reference model's at ``taps = 6``. It has 2.0's statistics counters, because the
-2.1 change is a patch of the 2.0 layout and its RTL is not part of the shared sources.
+function is the reference model's at ``taps = 6``.
 
 At T = 6 the lane is about 168,000 synthesized cells, above the size at which one whole sign-off
 run of a level fits the machine, so it is built in two levels:

@@ -110,3 +110,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_power_never_idle.patch"
 fails = "bench"
+
+# the counters of release 2.0, cleared by any write with the clear winning over an event
+[[fault]]
+patch = "tests/cases/fault_counters_cleared_by_write.patch"
+fails = "bench"

@@ -98,3 +98,8 @@ reason = "the bridge's held answer: loaded before the answer toggle flips and re
 figure = "core_area_um2"
 min = 57480.4
 max = 57480.9
+
+# the counters of release 2.0, cleared by any write with the clear winning over an event
+[[fault]]
+patch = "tests/cases/fault_counters_cleared_by_write.patch"
+fails = "bench"

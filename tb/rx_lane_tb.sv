@@ -149,6 +149,7 @@ module rx_lane_tb;
   bit adc_junk = 0;
   int adc_gap_left = 0;
   bit hold_before_completion = 0;
+  bit hold_after_symbol = 0;
   longint words_taken = 0;
   int symbols_processed = 0;
   longint symbol_events = 0;
@@ -173,7 +174,10 @@ module rx_lane_tb;
       data = source.next_word();
       model.adc_word(rx_cycle, data);
       words_taken++;
-      if (model.symbol_end_bit.size() > symbols_processed) note_symbol();
+      if (model.symbol_end_bit.size() > symbols_processed) begin
+        note_symbol();
+        if (hold_after_symbol) adc_hold = 1;
+      end
     end else if (adc_junk && !taken) begin
       valid = 1;
     end
@@ -278,6 +282,7 @@ module rx_lane_tb;
   `include "rx_lane_tb_host.svh"
   `include "rx_lane_tb_control.svh"
   `include "rx_lane_tb_resets.svh"
+  `include "rx_lane_tb_counters.svh"
 
   // run dispatch
   initial begin
@@ -299,6 +304,7 @@ module rx_lane_tb;
       "ahb": run_ahb();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "counters": run_counters();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

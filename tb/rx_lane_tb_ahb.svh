@@ -10,6 +10,10 @@
   int hreset_cycles = 0;
   bit shared_after_reset = 0;
 
+  // rx cycle count at each hclk edge, kept while a run times accesses against rx events
+  bit log_hclk_edges = 0;
+  longint rx_at_hclk [longint];
+
   always @(posedge hclk) begin
     bit ready;
     bit readyout;
@@ -17,6 +21,7 @@
     bit [31:0] rdata;
     bit release_now;
     hclk_cycle++;
+    if (log_hclk_edges) rx_at_hclk[hclk_cycle] = rx_cycle;
     ready = ahb_hready;
     readyout = ahb_hreadyout;
     resp = ahb_hresp;

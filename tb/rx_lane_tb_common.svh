@@ -250,8 +250,8 @@
   task automatic check_counters(string what);
     bit [31:0] data;
     pause_adc(PAUSE_IDLE);
-    expect_register(SYMBOL_COUNT, 32'(model.symbol_count), {what, ": SYMBOL_COUNT"});
-    expect_register(DROPPED_SYMBOLS, 32'(model.dropped_symbols), {what, ": DROPPED_SYMBOLS"});
+    expect_register(SYMBOL_COUNT, 32'(model.read_symbol_count()), {what, ": SYMBOL_COUNT"});
+    expect_register(DROPPED_SYMBOLS, 32'(model.read_dropped_symbols()), {what, ": DROPPED_SYMBOLS"});
     expect_register(BIT_SWAP, {30'd0, model.active_page, model.swap_pending}, {what, ": BIT_SWAP"});
     resume_adc();
   endtask

@@ -115,7 +115,7 @@
     model.table_word[lane][c] = model.make_table(GAIN_NOMINAL, rng.range(1, 6));
     write_ok(table_address(lane, 0, c), {11'd0, model.table_word[lane][c]});
     expect_register(table_address(lane, 0, c), {11'd0, model.table_word[lane][c]}, "table word while disabled");
-    expect_register(SYMBOL_COUNT, 32'(model.symbol_count), "SYMBOL_COUNT while disabled");
+    expect_register(SYMBOL_COUNT, 32'(model.read_symbol_count()), "SYMBOL_COUNT while disabled");
     set_offset(0);
     set_lane_ctrl(1, 0);
     stream_symbols(4);

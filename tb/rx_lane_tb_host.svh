@@ -343,10 +343,9 @@
     $display("dark tones after the swap: %0d errors in %0d decisions", decode_errors, decode_tones);
     check(decode_tones >= 4 * dark.size() && decode_errors == 0, "tones given bits by the swap do not decode");
 
-    // clear the symbol count between two starts
+    // write the symbol count between two starts, which leaves it alone
     pause_adc(PAUSE_WORDS);
     write_ok(SYMBOL_COUNT, 32'd0);
-    model.symbol_count = 0;
     resume_adc();
 
     // load the inactive page while the slicer reads the active one

@@ -204,7 +204,7 @@
     expect_register(STATUS, 32'd1, "STATUS after writing 0");
     write_ok(STATUS, 32'd1);
     expect_register(STATUS, 32'd0, "STATUS after writing 1");
-    expect_register(DROPPED_WORDS, 32'(dropped), "DROPPED_WORDS before its clear");
+    expect_register(DROPPED_WORDS, 32'd0, "DROPPED_WORDS after the read that cleared it");
     write_ok(DROPPED_WORDS, 32'h1234);
     expect_register(DROPPED_WORDS, 32'd0, "DROPPED_WORDS after a write");
 

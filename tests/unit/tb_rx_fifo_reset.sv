@@ -755,6 +755,9 @@ module tb_rx_fifo_reset;
     if (dropped !== 32'(dropped_expected)) begin
       fail("register", $sformatf("%s: DROPPED_WORDS %0d, expected %0d", when, dropped, dropped_expected));
     end
+
+    // the read cleared what it returned
+    if (!$isunknown(dropped)) dropped_expected -= int'(dropped);
   endtask
 
   // The access in the first cycle after a reset ends: a pop offered on host_clk and a
