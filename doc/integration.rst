@@ -324,7 +324,12 @@ Resets. At power-up you can bring the lane up as follows:
    is low. ``rx_rst_n`` and ``host_rst_n`` can be released at any point of
    their clock's cycle.
 3. Expect AHB transfers to be answered ERROR until the hclk domain sees the
-   release of ``rx_rst_n``, 4 to 6 hclk cycles after it rises.
+   release of ``rx_rst_n``. Both edges of ``rx_rst_n`` pass two rx_clk flops
+   and then two hclk flops, so the hclk domain sees a change at the second
+   hclk edge after the second rx_clk edge that samples it. An address phase
+   sampled after that edge is answered by the new state. At either grade,
+   one sampled at the 2nd hclk edge after the pin or earlier sees the old
+   state, and one at the 5th or later sees the new state.
 4. Write each memory word that the lane will use (bit and gain tables,
    coefficients, tone state and error power of the loaded tones). The
    memories power up unknown and no reset clears them.
@@ -386,9 +391,11 @@ Drive the test ports as follows:
 
 The functional outputs are gated with the inverse of ``scan_mode``, so they
 stay low in shift. ``scan_out`` is gated with ``scan_en`` and stays low while
-``scan_en`` is low. The shift constraints leave ``scan_en`` free, so they also
-time capture on scan_clk at 10 ns, with the functional inputs held and the
-outputs blocked. At-speed capture is not timed.
+``scan_en`` is low. Both gates are added at scan stitching, so a simulation
+of the RTL shows the functional outputs live in shift. The shift constraints
+leave ``scan_en`` free, so they also time capture on scan_clk at 10 ns, with
+the functional inputs held and the outputs blocked. At-speed capture is not
+timed.
 
 .. list-table::
    :header-rows: 1

@@ -345,7 +345,8 @@ A 46-bit word W is reached as a low half (W[31:0]) and a high half
   addressed word as one write.
 
 Software therefore reads the low half first and writes the high half last.
-Both holding registers are shared by all 46-bit words and reset to 0. A
+Both holding registers are shared by all 46-bit words and are cleared by
+an rx reset; ``hresetn`` keeps them. A
 commit to tone state while the lane is enabled writes b only (bits 37:0),
 and the decision keeps the lane's value. With the lane disabled it writes
 the whole word. Error power is cleared by committing 0.
@@ -421,11 +422,20 @@ Resets
        kept, and no write in flight can corrupt a word.
      - the ADC word launched at the second rising edge at which
        ``rx_rst_n`` is high. AHB transfers are answered ERROR until the
-       release is seen in the hclk domain, 4 to 6 hclk cycles later.
+       release is seen in the hclk domain. Both edges of ``rx_rst_n`` pass
+       two rx_clk flops and then two hclk flops, so the hclk domain sees a
+       change at the second hclk edge after the second rx_clk edge that
+       samples it. An address phase sampled after that edge is answered by
+       the new state. At either grade, one sampled at the 2nd hclk edge
+       after the pin or earlier sees the old state, and one at the 5th or
+       later sees the new state.
    * - ``host_rst_n``
      - empties the FIFO on both sides and clears the FEC port.
        ``fec_valid`` is low. Words that the packer completes while the FIFO
-       is in reset are dropped without being counted.
+       is in reset are dropped without being counted. The write side enters
+       and leaves reset at the second rx_clk edge after the second host_clk
+       edge that samples ``host_rst_n``. A word found without room before
+       then is dropped and counted.
      - ``fec_valid`` rises with the first word written after the FIFO
        leaves reset
    * - ``hresetn``

@@ -51,7 +51,8 @@ RTL freeze
 The RTL was frozen at T = 2 as of commit 46f7359 for release 1.0. Its
 synthesis gave 153,096 cells, and its first floorplan fixed the outline: a
 core of 276.912 x 173.070 um (641 rows of 5,128 sites), 1.600:1, at 61.97%
-starting utilization. The die adds a 2.16 um margin on each side. The
+starting utilization. The die adds 2.16 um east and west and 1.35 um north
+and south. The
 floorplan takes this outline whatever the netlist, and sign-off holds the
 core area to it as a goal.
 
@@ -897,7 +898,7 @@ first flop of its synchronizer.
      - ``rx_rst_n`` through two rx_clk flops
    * - ``fifo_rst``
      - rx_clk
-     - ``rx_rst`` or the host reset's copy
+     - ``rx_rst``, or ``host_rst_n`` after its two host_clk flops, through two rx_clk flops
    * - ``host_rst``
      - host_clk
      - ``host_rst_n`` through two host_clk flops, or the copy of ``rx_rst``
