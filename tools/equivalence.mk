@@ -40,7 +40,7 @@ equivalence: $(LEC_NETLIST) $(BUILD)/stages/ladder.txt $(RTL) $(LEC_CASE)
 # The proof itself, on inputs that exist already
 LEC_RTL ?= $(RTL)
 LEC_HINTS ?= $(BUILD)/stages
-.PHONY: equivalence-run eco-equivalence eco-differences
+.PHONY: equivalence-run
 equivalence-run:
 	@mkdir -p $(LEC_DIR)/in
 	@rm -f $(LEC_DIR)/in/* $(LEC_DIR)/job.yaml $(LEC_DIR)/report.json $(LEC_DIR)/eqcheck.log $(LEC_DIR)/difference.vcd
@@ -65,40 +65,6 @@ endif
 	@status=0; \
 	(cd $$(realpath $(LEC_DIR)) && timeout $$(( $(LEC_WALL_S) + 120 )) $(LEC) --config job.yaml > run.log 2>&1) || status=$$?; \
 	$(LEC_JOB) verdict --report $(LEC_DIR)/report.json --log $(LEC_DIR)/run.log --status $$status
-
-# The changed layout's netlist against the patched RTL, with the hints of its synthesis
-eco-equivalence: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
-	@$(MAKE) --no-print-directory equivalence-run LEC_NETLIST=$(ECO_BUILD)/final.v LEC_RTL="$(ECO_RTL)" \
-	  LEC_HINTS=$(ECO_BUILD)/stages LEC_DIR=$(ECO_BUILD)/equivalence
-
-# The changed netlist against 2.0's, which the release's equivalence run proved equal to its RTL:
-# registers paired by name may differ at the counters and STATUS alone
-ECO_CHANGED_REGISTERS := u_regs\.dropped_words\[\d+\]\S* u_regs\.dropped_symbols\[\d+\]\S* \
-  u_regs\.symbol_count\[\d+\]\S* u_regs\.overflow\S*
-ECO_DIFF_DIR = $(ECO_BUILD)/differences
-eco-differences: $(ECO_BUILD)/final.v $(BUILD)/final.v
-	@mkdir -p $(ECO_DIFF_DIR)/in
-	@rm -f $(ECO_DIFF_DIR)/in/* $(ECO_DIFF_DIR)/job.yaml $(ECO_DIFF_DIR)/report.json $(ECO_DIFF_DIR)/eqcheck.log
-	@cp $(BUILD)/final.v $(ECO_DIFF_DIR)/in/golden.v
-	@cp $(ECO_BUILD)/final.v $(ECO_DIFF_DIR)/in/candidate.v
-	$(LEC_JOB) pairs --top $(TOP) --golden in/golden.v --candidate in/candidate.v $(addprefix --lib ,$(LEC_LIBS)) \
-	  $(addprefix --clock ,$(LEC_CLOCKS)) $(addprefix --constant ,$(LEC_CONSTANTS)) --threads $(LEC_THREADS) \
-	  --wall $(LEC_WALL_S) --memory $(LEC_MEMORY_GB) --out $(ECO_DIFF_DIR)/job.yaml
-	@echo "equivalence: comparing $(ECO_BUILD)/final.v with $(BUILD)/final.v, log in $(ECO_DIFF_DIR)/run.log"
-	@status=0; \
-	(cd $$(realpath $(ECO_DIFF_DIR)) && timeout $$(( $(LEC_WALL_S) + 120 )) $(LEC) --config job.yaml > run.log 2>&1) || status=$$?; \
-	$(LEC_JOB) differences --report $(ECO_DIFF_DIR)/report.json --status $$status $(foreach pattern,$(ECO_CHANGED_REGISTERS),--allow '$(pattern)')
-
-# The difference check on a bad input: with STATUS left off the list it must fail
-.PHONY: eco-differences-fails
-eco-differences-fails: $(ECO_DIFF_DIR)/report.json
-	@if $(LEC_JOB) differences --report $(ECO_DIFF_DIR)/report.json --status 2 \
-	    $(foreach pattern,$(filter-out u_regs\.overflow%,$(ECO_CHANGED_REGISTERS)),--allow '$(pattern)') > $(ECO_DIFF_DIR)/fails.log 2>&1; then \
-	  echo "equivalence: FAIL the difference check passed with u_regs.overflow left off the list"; exit 1; \
-	fi
-	@grep -q 'difference outside the change: u_regs.overflow' $(ECO_DIFF_DIR)/fails.log \
-	  || { echo "equivalence: FAIL the difference check failed without naming u_regs.overflow"; cat $(ECO_DIFF_DIR)/fails.log; exit 1; }
-	@echo "equivalence: ok   the difference check fails with u_regs.overflow left off the list"
 
 # The six-tap lane, one level at a time
 include tools/equivalence_t6.mk
