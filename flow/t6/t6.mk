@@ -173,9 +173,9 @@ $(T6_TOP_BUILD)/final.def $(T6_TOP_BUILD)/final.v: $(T6_TOP_BUILD)/final.gds
 .PHONY: t6-function t6-block-function t6-top-function t6-early t6-block-early t6-top-early
 t6-function: t6-block-function t6-top-function
 t6-block-function:
-	signoff run signoff/$(T6_BLOCK).toml --only lock,design,bench,mutants --out build/signoff/t6_block_function -j 6
+	signoff run signoff/$(T6_BLOCK).toml --only lock,design,bench,coverage,mutants --out build/signoff/t6_block_function -j 6
 t6-top-function:
-	signoff run signoff/$(T6_TOP).toml --only lock,design,bench,mutants --out build/signoff/t6_top_function -j 6
+	signoff run signoff/$(T6_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/t6_top_function -j 6
 
 # Constraints and taps of each level by sign-off, on its placed layout
 t6-early: t6-block-early t6-top-early
