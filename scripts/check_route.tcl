@@ -23,8 +23,47 @@ proc fail {text} {
 }
 
 # Open items
+#
+# This check reads two rows of the open items, keyed by the level's configuration name (NAME):
+#
+#   NAME_route_slack  FIGURE, FIGURE, ...; CAUSE
+#   NAME_routing      COUNT markers at most (WHERE); CAUSE
+#
+# A FIGURE reads "MODE CORNER SIDE SLACK ps over ENDS ends" (func ss setup -508.6 ps over 218 ends),
+# with MODE func or shift, CORNER ss or ff, SIDE setup or hold and a negative SLACK to 0.1 ps. The
+# part "over ENDS ends" is left out where the count is unknown, and the count is then not judged.
+# WHERE is optional free text, and COUNT is one or more. A row with either suffix that does not read
+# this way fails, whatever its level. Keys with a colon are sign-off's, and other keys without one
+# belong to other checks, so this check skips both.
+#
+# A miss fails when no figure names its mode, corner and side, when its worst slack is below the
+# figure, or when it has more failing ends or markers than the row. A miss within its row passes as
+# open, with a note where the row can be narrowed. A figure or a row whose item is clean fails until
+# it is removed.
+proc read_slack_row {text} {
+    if {![regexp {^([^;]+);\s*(\S.*)$} $text -> list cause]} { return "" }
+    set figures [dict create]
+    foreach figure [split $list ,] {
+        set figure [string trim $figure]
+        if {![regexp -nocase {^(func|shift)\s+(ss|ff)\s+(setup|hold)\s+(-[0-9]+(?:\.[0-9])?)\s*ps(?:\s+over\s+([0-9]+)\s+ends?)?$} \
+                $figure -> mode corner side slack ends]} {
+            return ""
+        }
+        set name [string tolower "$mode $corner $side"]
+        if {[dict exists $figures $name]} { return "" }
+        dict set figures $name [list $slack $ends]
+    }
+    return [dict create figures $figures cause $cause]
+}
+
+proc read_routing_row {text} {
+    if {![regexp {^([0-9]+)\s+markers?\s+at\s+most(?:\s*\(([^;()]*)\))?\s*;\s*(\S.*)$} $text -> count where cause]} { return "" }
+    if {$count == 0} { return "" }
+    return [dict create count $count where $where cause $cause]
+}
+
 proc read_pending {path} {
-    set rows {}
+    set rows [dict create]
     if {![file exists $path]} {
         say "no $path, so no item is open"
         return $rows
@@ -35,44 +74,84 @@ proc read_pending {path} {
         incr number
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} continue
-        # Fail on a row without a reason or with a key of another form. A key without a colon is one
-        # of the project's own checks; this check reads those named NAME_CHECK, for the router's
-        # markers, which sign-off's own checks do not see.
-        if {[regexp {^([^:\s]+)\s+(\S.*)$} $line -> key reason]} {
-            lappend rows [list $key "" "" $reason]
+        regexp {^(\S+)\s*(.*)$} $line -> key text
+        if {[string first : $key] >= 0} continue
+        if {[string match *_route_slack $key]} {
+            set row [read_slack_row $text]
+        } elseif {[string match *_routing $key]} {
+            set row [read_routing_row $text]
+        } else {
             continue
         }
-        if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason] || [llength [split $key :]] ni {2 3}} {
+        if {$row eq ""} {
             fail "$path line $number cannot be read: '$line'"
-            continue
+        } elseif {[dict exists $rows $key]} {
+            fail "$path line $number repeats $key"
+        } else {
+            dict set rows $key $row
         }
-        lassign [split $key :] name check item
-        lappend rows [list $name $check $item $reason]
     }
     close $file
+    say "rows of this check in $path: [expr {[dict size $rows] ? [join [dict keys $rows] ", "] : "none"}]"
     return $rows
 }
 
-# Find a row for a check of the level, whatever its item
-proc pending_reason {check} {
-    foreach row $::pending {
-        lassign $row name listed item reason
-        if {[string match $name $::check_name] && $listed eq $check} { return $reason }
-        if {$listed eq "" && $name eq "$::check_name\_$check"} { return $reason }
+# Judge a timing miss, or a clean result, against the level's slack row
+proc judge_slack {corner check slack ends text} {
+    set key $::slack_key
+    set name "$::mode $corner $check"
+    set row [expr {[dict exists $::pending $key] ? [dict get $::pending $key] : ""}]
+    set figure [expr {$row ne "" && [dict exists $row figures $name] ? [dict get $row figures $name] : ""}]
+    if {$slack >= 0} {
+        if {$figure eq ""} {
+            pass $text
+        } else {
+            fail "$text; it meets timing, so its figure must be removed from $key"
+        }
+        return
     }
-    return ""
-}
+    if {$row eq ""} {
+        fail "$text; no $key row lists it"
+        return
+    }
+    if {$figure eq ""} {
+        fail "$text; $key has no $name figure"
+        return
+    }
 
-# Report a failure as open where a row lists its check
-proc fail_unless_pending {check text} {
-    set reason [pending_reason $check]
-    if {$reason eq ""} {
-        fail $text
+    # Compare at the row's resolution of 0.1 ps
+    lassign $figure limit limit_ends
+    set shown [format %.1f $slack]
+    set allowed [expr {$limit_ends eq "" ? "$limit ps" : "$limit ps over $limit_ends ends"}]
+    set worse {}
+    if {$shown < $limit} { lappend worse "slack below the $limit ps" }
+    if {$limit_ends ne "" && $ends > $limit_ends} { lappend worse "more failing ends than the $limit_ends" }
+    if {[llength $worse]} {
+        fail "$text; [join $worse { and }] of $key"
+    } elseif {$shown > $limit || ($limit_ends ne "" && $ends < $limit_ends)} {
+        say "open $text; within the $allowed of $key, which can be narrowed to $shown ps over $ends ends"
     } else {
-        say "open $text; $check of $::check_name is pending: $reason"
+        say "open $text; $key holds it at $allowed: [dict get $row cause]"
     }
 }
 
+# Judge the markers of one report against the level's routing row
+proc judge_markers {label markers summary} {
+    set key $::routing_key
+    set text "$label: $markers violations ($summary)"
+    if {$markers == 0} {
+        pass "$label: no violation"
+    } elseif {![dict exists $::pending $key]} {
+        fail "$text; no $key row lists them"
+    } elseif {$markers > [set limit [dict get $::pending $key count]]} {
+        fail "$text; more than the $limit markers of $key"
+    } else {
+        say "open $text; $key allows $limit: [dict get $::pending $key cause]"
+    }
+}
+
+set slack_key "${check_name}_route_slack"
+set routing_key "${check_name}_routing"
 set pending [read_pending $pending_file]
 say "items: $items; mode $mode"
 foreach item $items {
@@ -259,14 +338,23 @@ if {"drc" in $items} {
     set recount "[file rootname $database]_drc.rpt"
     file delete -force $recount
     drt::check_drc -output_file $recount
+    set counts {}
     foreach {label path} [list "router report" $drc_report "recount on the layout" $recount] {
         set found [read_markers $path]
         if {$found eq ""} continue
         lassign $found markers summary
-        if {$markers} {
-            fail_unless_pending routing "$label: $markers violations ($summary)"
-        } else {
-            pass "$label: no violation"
+        lappend counts $markers
+        judge_markers $label $markers $summary
+    }
+
+    # Narrow or remove the row once both counts are read
+    if {[dict exists $pending $routing_key] && [llength $counts] == 2} {
+        set limit [dict get $pending $routing_key count]
+        set most [tcl::mathfunc::max {*}$counts]
+        if {$most == 0} {
+            fail "no marker in the router report or the recount, so $routing_key must be removed from $pending_file"
+        } elseif {$most < $limit} {
+            say "open $routing_key allows $limit markers, which can be narrowed to $most"
         }
     }
 }
@@ -325,7 +413,7 @@ if {$timed} {
                     -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
                 set text [format "%s %s %-5s worst %.1f ps at %s, %d failing ends" $mode $corner $check $slack \
                     [get_full_name [get_property $path endpoint]] $ends]
-                if {$slack < 0} { fail_unless_pending slack $text } else { pass $text }
+                judge_slack $corner $check $slack $ends $text
             }
         }
     }

@@ -26,7 +26,7 @@ make_case() {
     echo "check_fails: $passed passed, $((failed + 1)) failed"
     exit 1
   fi
-  grep -E '^(route_broken|slvt_swap|floorplan_rows|spares_removed|text_cases):' "$logs/make_$name.log"
+  grep -E '^(route_broken|slvt_swap|floorplan_rows|spares_removed|text_cases|pending_rows):' "$logs/make_$name.log"
 }
 
 # Run one check and keep its exit status
@@ -84,20 +84,63 @@ run drc_missing CHECK_DB="$good_db" CHECK_DRC="$cases/none.rpt" CHECK_ITEMS=drc 
 expect drc_missing fail 'FAIL no readable report'
 run drc_garbled CHECK_DB="$good_db" CHECK_DRC="$cases/text/route_drc_garbled.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
 expect drc_garbled fail 'FAIL .* has a line that cannot be read'
-run drc_pending CHECK_DB="$good_db" CHECK_DRC="$cases/route/route_drc.rpt" CHECK_PENDING=tests/cases/pending_routing CHECK_ITEMS=drc $pnr scripts/check_route.tcl
-expect drc_pending pass 'open router report: [1-9][0-9]* violations'
 
 # SLVT share of the swapped copy against the specification's 25%
 run slvt CHECK_DB="$cases/slvt/slvt.odb" CHECK_ITEMS=vt $pnr scripts/check_route.tcl
 expect slvt fail 'FAIL [0-9]+ cells .* SLVT [0-9.]+%, limit 25.0%'
 
-# Slack under a tighter rx_clk, with and without a pending row; a pending row without reason
-run slack CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING=tests/cases/pending_without_slack CHECK_ITEMS=slack $pnr scripts/check_route.tcl
-expect slack fail 'FAIL func ss setup worst -[0-9.]+ ps'
-run slack_pending CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING=tests/cases/pending_with_slack CHECK_ITEMS=slack $pnr scripts/check_route.tcl
-expect slack_pending pass 'open func ss setup worst -[0-9.]+ ps'
+# Slack under a tighter rx_clk with sign-off's rows only, which leave every miss unlisted
+run slack CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING=tests/cases/pending_signoff_rows CHECK_ITEMS=slack $pnr scripts/check_route.tcl
+expect slack fail 'FAIL func ss setup worst -[0-9.]+ ps .*; no rx_lane_route_slack row lists it'
+
+# Rows of this check made from the figures of that run and of the broken copy's markers
+make_case pending_rows bash tests/cases/pending_rows.sh rx_lane "$logs/slack.log" "$cases/route/route_drc.rpt" "$cases/pending"
+pending=$cases/pending
+slack_case() {
+  local name=$1
+  run "$name" CHECK_DB="$good_db" CHECK_SDC="$cases/text/rx_lane_func_tight.sdc" CHECK_PENDING="$pending/$name" CHECK_ITEMS=slack \
+    $pnr scripts/check_route.tcl
+}
+
+# Slack rows: as measured, a figure better than measured, fewer ends, a miss left out, wider figures, a clean side
+slack_case slack_exact
+expect slack_exact pass 'open func ss setup worst -[0-9.]+ ps .*; rx_lane_route_slack holds it at -[0-9.]+ ps over [0-9]+ ends'
+slack_case slack_better
+expect slack_better fail 'FAIL func [a-z]+ [a-z]+ +worst -[0-9.]+ ps .*; slack below the -[0-9.]+ ps of rx_lane_route_slack'
+slack_case slack_ends
+expect slack_ends fail 'FAIL func [a-z]+ [a-z]+ +worst -[0-9.]+ ps .*; more failing ends than the [0-9]+ of rx_lane_route_slack'
+slack_case slack_unnamed
+expect slack_unnamed fail 'FAIL func [a-z]+ [a-z]+ +worst -[0-9.]+ ps .*; rx_lane_route_slack has no func (ss|ff) (setup|hold) figure'
+slack_case slack_narrow
+expect slack_narrow pass 'open func [a-z]+ [a-z]+ +worst -[0-9.]+ ps .*; within the -[0-9.]+ ps of rx_lane_route_slack, which can be narrowed'
+expect slack_narrow pass 'open func ss setup worst -[0-9.]+ ps .*; within the -[0-9.]+ ps over [0-9]+ ends of rx_lane_route_slack, which can be narrowed'
+slack_case slack_clean
+expect slack_clean fail 'FAIL func [a-z]+ [a-z]+ +worst [0-9.]+ ps .*; it meets timing, so its figure must be removed from rx_lane_route_slack'
+
+# Routing rows against the broken copy's report: as counted, one fewer, five more; then a row on the clean layout
+drc_case() {
+  local name=$1 database=$2 report=$3 rows=$4
+  run "$name" CHECK_DB="$database" CHECK_DRC="$report" CHECK_PENDING="$pending/$rows" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+}
+drc_case drc_pending "$good_db" "$cases/route/route_drc.rpt" routing_exact
+expect drc_pending pass 'open router report: [1-9][0-9]* violations .*; rx_lane_routing allows [0-9]+'
+drc_case drc_fewer "$good_db" "$cases/route/route_drc.rpt" routing_fewer
+expect drc_fewer fail 'FAIL router report: [1-9][0-9]* violations .*; more than the [0-9]+ markers of rx_lane_routing'
+drc_case drc_narrow "$good_db" "$cases/route/route_drc.rpt" routing_narrow
+expect drc_narrow pass 'open rx_lane_routing allows [0-9]+ markers, which can be narrowed to [0-9]+'
+drc_case drc_clean "$good_db" "$good_drc" routing_exact
+expect drc_clean fail 'FAIL no marker in the router report or the recount, so rx_lane_routing must be removed'
+
+# Rows of this check that cannot be read, and the committed rows of the six-tap top, which must read
 run pending_unreadable CHECK_DB="$good_db" CHECK_PENDING=tests/cases/pending_unreadable CHECK_ITEMS=vt $pnr scripts/check_route.tcl
 expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 2 cannot be read'
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 3 cannot be read'
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 4 cannot be read'
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 5 cannot be read'
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 6 cannot be read'
+expect pending_unreadable fail 'FAIL tests/cases/pending_unreadable line 8 repeats rx_lane_t6_routing'
+run pending_committed CHECK_DB="$good_db" CHECK_PENDING=tb/pending CHECK_ITEMS=vt $pnr scripts/check_route.tcl
+expect pending_committed pass 'rows of this check in tb/pending: rx_lane_t6_route_slack, rx_lane_t6_routing'
 
 # Outline of the shortened floorplan; M8 on the broken routed copy
 run floorplan CHECK_STAGE=floorplan CHECK_DB="$cases/floorplan/floorplan.odb" CHECK_MODE=func $pnr scripts/check_floorplan.tcl

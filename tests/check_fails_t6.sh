@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Six-tap floorplan check on its bad inputs
+# Six-tap floorplan and routed checks on their bad inputs
 set -uo pipefail
 
 pnr=${PNR:?PNR must give the layout tool command line}
@@ -68,7 +68,7 @@ expect() {
   fi
 }
 
-for file in "$block/scan.odb" "$block/placed.odb" "$block/outline.txt" "$top/scan.odb" "$top/placed.odb"; do
+for file in "$block/scan.odb" "$block/placed.odb" "$block/outline.txt" "$top/scan.odb" "$top/placed.odb" "$top/eco.odb" "$top/eco_drc.rpt"; do
   [[ -f $file ]] || give_up "$file is missing"
 done
 
@@ -93,6 +93,7 @@ edit_copy lane_chain_long tests/cases/t6_lane_chain_long.sed "$chains" "$cases/l
 edit_copy lane_chain_falling tests/cases/t6_lane_chain_falling.sed "$chains" "$cases/lane_chain_falling/scan_chains.txt"
 edit_copy outline_cells tests/cases/t6_outline_cells.sed "$block/outline.txt" "$cases/outline_cells/outline.txt"
 edit_copy sdc_reset_renamed tests/cases/t6_sdc_reset_renamed.sed constraints/t6/rx_lane_t6_func.sdc "$cases/sdc_reset_renamed/rx_lane_t6_func.sdc"
+edit_copy pending_tight tests/cases/t6_pending_tight.sed tb/pending "$cases/pending_tight/pending"
 
 # A memory turned R90 at the top
 run memory_turned "${top_env[@]}" CHECK_STAGE=floorplan CHECK_MODE=func CHECK_DB="$cases/memory_turned/scan.odb" $pnr $check
@@ -141,6 +142,14 @@ run sdc_reset_renamed "${top_env[@]}" CHECK_SDC="$cases/sdc_reset_renamed/rx_lan
   CHECK_DB="$top/scan.odb" $pnr $check
 expect sdc_reset_renamed fail "FAIL func: 'get_ports hreset_n' in .* matches nothing"
 expect sdc_reset_renamed fail "FAIL func: 'set_max_delay .* -from \(0 objects\)' covers no path"
+
+# Routed check of the top against its open items, tightened below the layout's markers and setup slack
+route_env=(CHECK_SETTINGS=flow/t6/top_settings.tcl CHECK_CLOCKS=flow/t6/top_clocks.tcl CHECK_NAME=rx_lane_t6 BUILD_DIR="$top"
+  BLOCK_BUILD="$block" CHECK_DB="$top/eco.odb" CHECK_DRC="$top/eco_drc.rpt")
+run pending_tight "${route_env[@]}" CHECK_PENDING="$cases/pending_tight/pending" CHECK_MODE=func CHECK_SDC=constraints/t6/rx_lane_t6_func.sdc \
+  CHECK_ITEMS="drc slack" $pnr scripts/check_route.tcl
+expect pending_tight fail 'FAIL (router report|recount on the layout): [0-9]+ violations .*; more than the 2 markers of rx_lane_t6_routing'
+expect pending_tight fail 'FAIL func ss setup worst -[0-9.]+ ps .*; slack below the -1.0 ps of rx_lane_t6_route_slack'
 
 # Missing inputs, and a placed layout checked as routed
 run outline_missing "${top_env[@]}" CHECK_OUTLINE="$cases/none.txt" CHECK_STAGE=floorplan CHECK_MODE=func CHECK_DB="$top/scan.odb" $pnr $check

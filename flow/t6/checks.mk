@@ -28,6 +28,7 @@ t6-check-floorplan: $(T6_BLOCK_BUILD)/scan.odb $(T6_BLOCK_BUILD)/placed.odb $(T6
 	exit $$failed
 
 # Each item of the check on its bad input, made from copies of the layouts and settings
-t6-check-fails: $(T6_BLOCK_BUILD)/scan.odb $(T6_BLOCK_BUILD)/placed.odb $(T6_TOP_BUILD)/scan.odb $(T6_TOP_BUILD)/placed.odb
+t6-check-fails: $(T6_BLOCK_BUILD)/scan.odb $(T6_BLOCK_BUILD)/placed.odb $(T6_TOP_BUILD)/scan.odb $(T6_TOP_BUILD)/placed.odb \
+  $(T6_TOP_BUILD)/eco.odb
 	PNR="$(PNR) $(PNR_FLAGS)" BLOCK_BUILD=$(T6_BLOCK_BUILD) TOP_BUILD=$(T6_TOP_BUILD) CASES_DIR=$(T6)/check_cases \
 	  bash tests/check_fails_t6.sh
