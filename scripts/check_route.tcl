@@ -335,7 +335,8 @@ proc read_markers {path} {
 
 # Rule markers of the router and of a recount
 if {"drc" in $items} {
-    set recount "[file rootname $database]_drc.rpt"
+    # Name the recount apart from the router's own report, which the ECO writes as eco_drc.rpt beside eco.odb
+    set recount "[file rootname $database]_recount_drc.rpt"
     file delete -force $recount
     drt::check_drc -output_file $recount
     set counts {}

@@ -85,6 +85,13 @@ expect drc_missing fail 'FAIL no readable report'
 run drc_garbled CHECK_DB="$good_db" CHECK_DRC="$cases/text/route_drc_garbled.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
 expect drc_garbled fail 'FAIL .* has a line that cannot be read'
 
+# The broken copy's report named as the ECO's beside a database named as the ECO's, which the recount must leave alone
+mkdir -p "$cases/eco"
+ln -sf "$(realpath "$good_db")" "$cases/eco/eco.odb"
+cp "$cases/route/route_drc.rpt" "$cases/eco/eco_drc.rpt"
+run drc_eco_names CHECK_DB="$cases/eco/eco.odb" CHECK_DRC="$cases/eco/eco_drc.rpt" CHECK_ITEMS=drc $pnr scripts/check_route.tcl
+expect drc_eco_names fail 'FAIL router report: [1-9][0-9]* violations'
+
 # SLVT share of the swapped copy against the specification's 25%
 run slvt CHECK_DB="$cases/slvt/slvt.odb" CHECK_ITEMS=vt $pnr scripts/check_route.tcl
 expect slvt fail 'FAIL [0-9]+ cells .* SLVT [0-9.]+%, limit 25.0%'
