@@ -221,6 +221,9 @@
     if (swept.resp == RESP_OKAY)
       check(after == value, $sformatf("%s, cycle %0d: %s answered OKAY but the word holds %h", what, cycle,
                                       swept.describe(), after));
+    else if (swept.resp == RESP_ERROR)
+      check(after == earlier, $sformatf("%s, cycle %0d: %s answered ERROR but the word holds %h, not %h", what, cycle,
+                                        swept.describe(), after, earlier));
     else
       check(after == value || after == earlier, $sformatf("%s, cycle %0d: %s answered %s over %h, and the word holds %h",
                                                          what, cycle, swept.describe(), resp_name(swept.resp), earlier, after));
@@ -241,10 +244,141 @@
     check(after == value, $sformatf("%s, cycle %0d: word %h after a later write of %h", what, cycle, after, value));
   endtask
 
+  // Cut one access with an rx reset that falls a set time after its address phase. An access answered
+  // ERROR must leave its target as it was, and one that changed its target must be answered OKAY.
+  localparam int CUT_STEPS = 24;
+  localparam realtime CUT_STEP = 0.6ns;
+  localparam int CUT_KINDS = 6;
+
+  int cut_okay [CUT_KINDS];
+  int cut_refused [CUT_KINDS];
+  int cut_changed [CUT_KINDS];
+  int cut_mismatch [CUT_KINDS];
+
+  function automatic string cut_name(int kind);
+    case (kind)
+      0: return "coefficient commit";
+      1: return "tone state commit";
+      2: return "error power clear";
+      3: return "table write";
+      4: return "error power read";
+      default: return "STEP write";
+    endcase
+  endfunction
+
+  task automatic cut_access(int kind, int step, int pass);
+    ahb_item cut;
+    bit [15:0] addr;
+    bit [45:0] earlier;
+    bit [45:0] value;
+    bit [45:0] after;
+    bit [31:0] data;
+    bit changed;
+    int lane;
+    int tap;
+    int index;
+    int resp;
+    string what;
+    lane = (step + pass) % 4;
+    tap = (kind == 0) ? (step + pass * 3) % TAPS : 0;
+    index = (7 * step + 13 * pass) % 32;
+
+    // set the target and queue the cut access
+    case (kind)
+      0, 1, 2, 4: begin
+        addr = word_address(kind == 0 ? KIND_COEF : kind == 1 ? KIND_STATE : KIND_ERRPOW, lane, tap, index);
+        earlier = random46() | 46'd1;
+        value = (kind == 2) ? '0 : ~earlier;
+        write46(addr, earlier);
+        if (kind == 4) begin
+          cut = bus_item(addr, 0);
+        end else begin
+          write_ok(addr, value[31:0]);
+          cut = bus_item(addr + 16'd4, 1, {18'd0, value[45:32]});
+        end
+      end
+      3: begin
+        addr = table_address(lane, pass % 2, index);
+        earlier = 46'(rng.next() & 64'h1F_FFFF);
+        value = earlier ^ 46'h1_5A5A;
+        write_ok(addr, earlier[31:0]);
+        cut = bus_item(addr, 1, value[31:0]);
+      end
+      default: begin
+        addr = STEP;
+        earlier = 46'h88;
+        value = 46'h3C;
+        cut = bus_item(addr, 1, value[31:0]);
+      end
+    endcase
+    ahb_queue(cut);
+    wait (cut.issued);
+    @(posedge hclk);
+    #(step * CUT_STEP);
+    assert_rx_reset();
+    #RESET_MINIMUM;
+    @(negedge rx_clk);
+    release_rx_reset();
+    wait (cut.done);
+    do begin
+      ahb_read(CONFIG, data, resp);
+    end while (resp != RESP_OKAY);
+    what = $sformatf("%s cut %0.1f ns after its address phase", cut_name(kind), step * CUT_STEP / 1ns);
+
+    // read the target back
+    case (kind)
+      0, 1, 2, 4: begin
+        read46(addr, after);
+        check(after == earlier || (kind != 4 && after == value),
+              $sformatf("%s: word %h, neither %h nor %h", what, after, earlier, value));
+        changed = after != earlier;
+        if (kind == 4 && cut.resp == RESP_OKAY)
+          check(cut.rdata == earlier[31:0], $sformatf("%s: answered OKAY with %h, word %h", what, cut.rdata, earlier));
+        set_model_word(kind == 0 ? KIND_COEF : kind == 1 ? KIND_STATE : KIND_ERRPOW, lane, tap, index, after);
+      end
+      3: begin
+        read_ok(addr, data);
+        after = 46'(data);
+        check(after == earlier || after == value, $sformatf("%s: word %h, neither %h nor %h", what, after, earlier, value));
+        changed = after != earlier;
+        model.table_word[lane][32 * (pass % 2) + index] = after[20:0];
+      end
+      default: begin
+        expect_register(STEP, 32'h88, {what, ": STEP after the reset"});
+        changed = 0;
+      end
+    endcase
+
+    // tally and judge the answer against the target
+    check(cut.resp == RESP_OKAY || cut.resp == RESP_ERROR, $sformatf("%s: answered %s", what, resp_name(cut.resp)));
+    if (cut.resp == RESP_OKAY) cut_okay[kind]++;
+    else cut_refused[kind]++;
+    if (changed) cut_changed[kind]++;
+    if (changed != (cut.resp == RESP_OKAY) && kind <= 3) begin
+      cut_mismatch[kind]++;
+      fail($sformatf("%s: answered %s, word %s (%h over %h)", what, resp_name(cut.resp), changed ? "changed" : "kept",
+                     after, earlier));
+    end
+  endtask
+
+  task automatic cut_sweep();
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      cut_okay[kind] = 0;
+      cut_refused[kind] = 0;
+      cut_changed[kind] = 0;
+      cut_mismatch[kind] = 0;
+      for (int pass = 0; pass < (kind == 0 ? 2 : 1); pass++) begin
+        for (int step = 0; step < CUT_STEPS; step++) cut_access(kind, step, pass);
+      end
+      $display("%s cut by an rx reset: %0d OKAY, %0d ERROR, %0d changed the target, %0d answered against it",
+               cut_name(kind), cut_okay[kind], cut_refused[kind], cut_changed[kind], cut_mismatch[kind]);
+    end
+  endtask
+
   task automatic run_reset_sweep();
     ahb_item probe;
     int length;
-    deadline = 150us;
+    deadline = 300us;
     power_up();
     probe = bus_item(table_address(0, 1, 0), 1, 32'h5);
     ahb_do(probe);
@@ -257,4 +391,5 @@
                                                           wide ? "46-bit" : "table"));
       end
     end
+    cut_sweep();
   endtask
