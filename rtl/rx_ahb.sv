@@ -210,6 +210,8 @@ module rx_ahb
             state <= WAIT;
           end
         end
+        // A sent request is always answered, also through an rx reset,
+        // and only the answer tells whether it was performed.
         WAIT: begin
           if (!bridge_busy) begin
             if (answer_error) begin
@@ -220,9 +222,6 @@ module rx_ahb
               ahb_hrdata <= transfer_write ? '0 : answer_data;
               state <= IDLE;
             end
-          end else if (rx_in_reset_h) begin
-            ahb_hresp <= 1'b1;
-            state <= ERROR;
           end
         end
         ERROR: begin

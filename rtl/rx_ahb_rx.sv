@@ -29,6 +29,7 @@ module rx_ahb_rx
   logic request_sync;
   logic request_taken;
   logic [1:0] settle_count;
+  logic [1:0] reset_count;
 
   rx_sync u_request_sync (
     .clk (clk),
@@ -36,17 +37,42 @@ module rx_ahb_rx
     .q   (request_sync)
   );
 
-  // Follow the request toggle while in reset, answering it ERROR, so that
-  // a request which arrives during reset is dropped and none runs later.
+  // Count the cycles of a reset, for the wait below
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_count <= '0;
+    end else if (reset_count != 2'd3) begin
+      reset_count <= reset_count + 1'b1;
+    end
+  end
+
+  // While in reset, follow the request toggle and answer each new request
+  // ERROR, so that a request which arrives during reset is dropped and none
+  // runs later. A request that has reached the register unit is not answered
+  // until its acknowledge has had time to come through the reset, because a
+  // lane port can perform a write at the first edge of the reset and
+  // acknowledge it at the next. The error flag changes only with the toggle,
+  // so that an answer still crossing into hclk keeps its value.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
       region_req <= '0;
       req_valid <= 1'b0;
-      request_taken <= request_sync;
-      answer_toggle <= request_sync;
-      answer_error <= 1'b1;
-      answer_data <= '0;
+      if (state == BUSY && req_ack) begin
+        answer_data <= req_rdata;
+        answer_error <= req_error;
+        answer_toggle <= request_taken;
+        state <= IDLE;
+      end else if (state == BUSY && !reset_count[1]) begin
+        state <= BUSY;
+      end else begin
+        state <= IDLE;
+        request_taken <= request_sync;
+        if (answer_toggle != request_sync) begin
+          answer_toggle <= request_sync;
+          answer_error <= 1'b1;
+          answer_data <= '0;
+        end
+      end
     end else begin
       case (state)
         IDLE: begin

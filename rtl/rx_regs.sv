@@ -103,6 +103,8 @@ module rx_regs
   logic lane_table;
   logic lane_ack;
   logic [45:0] lane_rdata;
+  logic [31:0] lane_answer;
+  logic lane_wait;
 
   // take a request once, never in the cycle after its acknowledge
   always_ff @(posedge clk) begin
@@ -156,22 +158,32 @@ module rx_regs
   assign lane_rdata = lane_is_slicer ? slicer_rdata[lane_select*POWER_WIDTH +: POWER_WIDTH]
                                      : pteq_rdata[lane_select*POWER_WIDTH +: POWER_WIDTH];
 
+  // answer of a lane access
+  assign lane_answer = command_write ? '0
+                     : lane_table ? {11'd0, lane_rdata[20:0]}
+                     : lane_rdata[31:0];
+
   // Run the access. One that has reached a lane port is finished even if
   // the bridge drops the request, but is then not acknowledged, so that a
-  // later request cannot take its acknowledge.
+  // later request cannot take its acknowledge. A lane access is still
+  // acknowledged through an rx reset if its port's acknowledge is seen at
+  // the first or second edge of the reset, because the port has then
+  // written the word.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       command_live <= 1'b0;
-      req_ack <= 1'b0;
+      lane_wait <= (state == LANE) & command_live & req_valid & ~lane_ack;
+      req_ack <= (((state == LANE) & command_live & req_valid) | lane_wait) & lane_ack;
       req_error <= 1'b0;
-      req_rdata <= '0;
+      req_rdata <= lane_answer;
       region_hold <= '0;
       pteq_req <= '0;
       slicer_req <= '0;
       read_hold <= '0;
       write_hold <= '0;
     end else begin
+      lane_wait <= 1'b0;
       req_ack <= 1'b0;
       case (state)
         IDLE: begin
@@ -225,13 +237,7 @@ module rx_regs
             end
             req_ack <= command_live & req_valid;
             req_error <= 1'b0;
-            if (command_write) begin
-              req_rdata <= '0;
-            end else if (lane_table) begin
-              req_rdata <= {11'd0, lane_rdata[20:0]};
-            end else begin
-              req_rdata <= lane_rdata[31:0];
-            end
+            req_rdata <= lane_answer;
             region_hold <= '0;
             state <= IDLE;
           end

@@ -462,7 +462,8 @@ module rx_slicer
       op_merged <= 1'b0;
       rd_pipe <= '0;
       wr_pipe <= 1'b0;
-      host_ack <= 1'b0;
+      // a write made at the first edge of the reset is still acknowledged
+      host_ack <= wr_pipe;
     end else begin
       rd_pipe <= {rd_pipe[1:0], host_read_go};
       wr_pipe <= override_hit | direct_write;

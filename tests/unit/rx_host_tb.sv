@@ -371,6 +371,7 @@ module rx_host_tb;
   endfunction
 
   // stand-in host ports, one per unit and lane, on the units' region clocks
+  int late_acknowledges = 0;
   logic [45:0] pteq_word [LANES];
   logic [45:0] slicer_word [LANES];
   logic pteq_done [LANES];
@@ -380,6 +381,7 @@ module rx_host_tb;
     logic p_busy = 1'b0;
     int p_wait;
     int p_after = 0;
+    logic p_reset_seen = 1'b0;
     logic p_write;
     logic [2:0] p_tap;
     logic [4:0] p_index;
@@ -387,6 +389,7 @@ module rx_host_tb;
     logic s_busy = 1'b0;
     int s_wait;
     int s_after = 0;
+    logic s_reset_seen = 1'b0;
     logic s_write;
     logic [1:0] s_sel;
     logic [5:0] s_index;
@@ -413,7 +416,14 @@ module rx_host_tb;
           check(!pteq_req[l], $sformatf("equalizer port %0d request held past its acknowledge", l));
         end
       end
+      // Like the lane's ports, finish at the first edge of an rx reset a write that was due there, at
+      // random, and acknowledge it.
       if (rx_rst) begin
+        if (p_busy && p_write && p_wait == 0 && !p_reset_seen && $urandom_range(1, 0) == 1) begin
+          memory_write(memory_key(0, l, int'(p_tap), int'(p_index)), p_wdata);
+          pteq_done[l] <= 1'b1;
+          late_acknowledges++;
+        end
         p_busy = 1'b0;
       end else if (p_busy) begin
         check(pteq_req[l] && host_write == p_write && host_tap == p_tap
@@ -440,6 +450,7 @@ module rx_host_tb;
         p_index = host_index[4:0];
         p_wdata = host_wdata;
       end
+      p_reset_seen = rx_rst;
     end
 
     // slicer port
@@ -452,6 +463,11 @@ module rx_host_tb;
         end
       end
       if (rx_rst) begin
+        if (s_busy && s_write && s_wait == 0 && !s_reset_seen && $urandom_range(1, 0) == 1) begin
+          memory_write(memory_key(1, l, int'(s_sel), int'(s_index)), s_wdata);
+          slicer_done[l] <= 1'b1;
+          late_acknowledges++;
+        end
         s_busy = 1'b0;
       end else if (s_busy) begin
         check(slicer_req[l] && host_write == s_write && host_sel == s_sel
@@ -481,6 +497,7 @@ module rx_host_tb;
         s_index = host_index;
         s_wdata = host_wdata;
       end
+      s_reset_seen = rx_rst;
     end
   end
 
@@ -582,6 +599,19 @@ module rx_host_tb;
     end
     rx_reset_cycles = rx_rst ? rx_reset_cycles + 1 : 0;
     fifo_reset_cycles = fifo_rst ? fifo_reset_cycles + 1 : 0;
+  end
+
+  // OFFSET writes and SYMBOL_COUNT clears that took effect
+  int offset_writes = 0;
+  int counter_clears = 0;
+
+  always @(posedge region_clk[REGION_CONTROL]) begin
+    if (!rx_rst && u_regs.register_write && u_regs.register_word == 4'd1) begin
+      offset_writes++;
+    end
+    if (!rx_rst && u_regs.clear_symbol_count) begin
+      counter_clears++;
+    end
   end
 
   // coverage of the bridge reset cases
@@ -2096,11 +2126,15 @@ module rx_host_tb;
     logic [13:0] high;
     int answered_error;
     int answered_okay;
+    int registers;
+    int clears;
+    int cycle;
     begin_test("rx_rst_n at every cycle of a transfer");
     answered_error = 0;
     answered_okay = 0;
-    for (int cycle = 0; cycle < 44; cycle++) begin
-      kind = cycle % 2;
+    for (int trial = 0; trial < 132; trial++) begin
+      cycle = trial / 3;
+      kind = trial % 3;
       write_ok(16'h0000, 32'h2);
       write_ok(16'h0008, 32'h31);
       unique_data = 32'h5A00_0000 | 32'(cycle);
@@ -2109,11 +2143,15 @@ module rx_host_tb;
         write_ok(state_address(2, cycle % 32, 1'b0, 1'b0), unique_data);
       end
       writes = lane_writes;
+      registers = offset_writes;
+      clears = counter_clears;
       transfers.delete();
       if (kind == 0) begin
         transfers.push_back(make_transfer(state_address(2, cycle % 32, 1'b0, 1'b1), 1'b1, 32'(high)));
-      end else begin
+      end else if (kind == 1) begin
         transfers.push_back(make_transfer(16'h0004, 1'b1, 32'(cycle)));
+      end else begin
+        transfers.push_back(make_transfer(16'h001C, 1'b0, 32'd0));
       end
       fork
         run_transfers();
@@ -2141,14 +2179,26 @@ module rx_host_tb;
         hits = write_hits.exists({high, unique_data}) ? write_hits[{high, unique_data}] : 0;
         check(hits <= 1, "commit ran twice");
         check(transfers[0].resp || hits == 1, "OKAY commit not performed");
+        check(!transfers[0].resp || hits == 0, "ERROR commit performed");
         check(lane_writes - writes == hits, "phantom lane write");
+      end else if (kind == 1) begin
+        check(offset_writes - registers <= 1, "register write ran twice");
+        check(transfers[0].resp == (offset_writes == registers),
+              $sformatf("register write answered %s but %0s", transfers[0].resp ? "ERROR" : "OKAY",
+                        offset_writes == registers ? "not performed" : "performed"));
+      end else begin
+        check(counter_clears - clears <= 1, "clearing read ran twice");
+        check(transfers[0].resp == (counter_clears == clears),
+              $sformatf("clearing read answered %s but %0s", transfers[0].resp ? "ERROR" : "OKAY",
+                        counter_clears == clears ? "not performed" : "performed"));
       end
       read_expect(16'h0000, 32'h0);
       read_expect(16'h0008, 32'h88);
       read_expect(16'h0004, 32'h0);
-      check(lane_writes - writes == hits || kind == 1, "lane write after the reset");
+      check(lane_writes - writes == hits || kind != 0, "lane write after the reset");
     end
-    $display("  interrupted transfer answered OKAY %0d times, ERROR %0d times", answered_okay, answered_error);
+    $display("  interrupted transfer answered OKAY %0d times, ERROR %0d times, %0d port writes acknowledged in reset",
+             answered_okay, answered_error, late_acknowledges);
     check(answered_okay > 0 && answered_error > 0, "sweep did not reach both outcomes");
     model_reset();
     end_test();
