@@ -94,6 +94,14 @@ module rx_ahb_rx
             answer_error <= req_error;
             answer_toggle <= request_taken;
             state <= IDLE;
+          end else if (!req_valid) begin
+            // A reset shorter than its wait above leaves the request
+            // withdrawn, so answer it ERROR rather than hold the bus.
+            region_req <= '0;
+            answer_data <= '0;
+            answer_error <= 1'b1;
+            answer_toggle <= request_taken;
+            state <= IDLE;
           end
         end
         default: begin

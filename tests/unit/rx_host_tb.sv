@@ -2204,6 +2204,43 @@ module rx_host_tb;
     end_test();
   endtask
 
+  // rx_rst_n low over a single rx_clk edge, shorter than the specification's minimum, at each
+  // cycle of a commit: the transfer must still end
+  task automatic test_short_rx_reset();
+    int okay;
+    begin_test("rx_rst_n over one rx_clk edge in a transfer");
+    okay = 0;
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      write_ok(coefficient_address(1, 0, cycle, 1'b0), 32'h1234_5678);
+      transfers.delete();
+      transfers.push_back(make_transfer(coefficient_address(1, 0, cycle, 1'b1), 1'b1, 32'h155));
+      fork
+        run_transfers();
+        begin
+          @(negedge hclk);
+          repeat (cycle) @(negedge rx_clk);
+          @(negedge rx_clk);
+          rx_rst_n = 1'b0;
+          @(negedge rx_clk);
+          rx_rst_n = 1'b1;
+        end
+      join
+      check(transfers[0].done, "transfer not ended after a one-edge rx reset");
+      if (transfers[0].done && !transfers[0].resp) begin
+        okay++;
+      end
+      rx_cycles(8);
+      while (rx_in_reset_h || !u_ahb.ready_sync) begin
+        @(negedge hclk);
+      end
+      hclk_cycles(2);
+      read_expect(16'h0020, 32'(TAPS));
+    end
+    $display("  %0d of 16 transfers answered OKAY", okay);
+    model_reset();
+    end_test();
+  endtask
+
   task automatic test_rx_reset_errors();
     logic resp;
     logic [31:0] rdata;
@@ -2343,6 +2380,7 @@ module rx_host_tb;
     test_hresetn_over_counter_read();
     test_rx_reset_errors();
     test_rx_reset_sweep();
+    test_short_rx_reset();
     test_host_reset_sweep();
 
     begin_test("bus monitor");
