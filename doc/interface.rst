@@ -173,8 +173,10 @@ the usual two cycles, when:
   ``TAPS``
 * it writes a read-only register, or writes ``OFFSET`` with a value above 287
 * the rx domain is in reset, as seen in the hclk domain (see Resets)
+* an rx reset cuts off its access before the access is performed
 
-An ERROR transfer has no effect. ``ahb_hrdata`` is 0 except in the last cycle
+An ERROR transfer has no effect, and a transfer whose access was performed
+is answered OKAY, also when an rx reset falls in its data phase. ``ahb_hrdata`` is 0 except in the last cycle
 of a read's data phase.
 
 The slave leaves reset two hclk cycles after ``hresetn`` rises, but an
@@ -417,8 +419,9 @@ Resets
        restarts the sample count, clears registers and counters to their
        reset values, discards the packer's partial word, empties the FIFO on
        both sides and clears both halves of the bridge. An AHB transfer
-       waiting in the data phase is answered ERROR. Memory contents are
-       kept, and no write in flight can corrupt a word.
+       in its data phase is answered OKAY if its access was performed and
+       ERROR if not, and an ERROR transfer has no effect. Memory contents
+       are kept, and no write in flight can corrupt a word.
      - the ADC word launched at the second rising edge at which
        ``rx_rst_n`` is high. AHB transfers are answered ERROR until the
        release is seen in the hclk domain, 4 to 6 hclk cycles later.

@@ -818,11 +818,39 @@ While the rx half is in reset (an rx reset or the copy of the hclk reset),
 its taken and answer toggles follow the request toggle. A request that
 arrives during that time is therefore dropped and answered ERROR, and none is
 left to run after the reset. A request that has already reached the register
-unit is finished there. An rx reset answers a waiting transfer ERROR, either
-when the copy of the reset reaches hclk or through the answer of the dropped
-request, whichever comes first. The hclk reset clears the request toggle
-only. Because the rx half is already in reset when that change arrives, no
-access runs twice and none runs with stale registers.
+unit is finished there. The hclk reset clears the request toggle only.
+Because the rx half is already in reset when that change arrives, no access
+runs twice and none runs with stale registers.
+
+A transfer that an rx reset cuts off is answered OKAY if its access was
+performed and ERROR if it was not, so an ERROR transfer has no effect. A
+register access, a clearing read included, is performed in its DECODE cycle
+unless the reset takes effect at that edge. A lane write is performed once
+its port has launched the memory write, which the macro completes at the
+next edge even in reset. A lane read that the reset cuts off before the
+register unit acknowledges it is answered ERROR, since the reset clears the
+read holding register and the read leaves nothing else behind. The
+completion of a lane write is carried through the reset as follows.
+
+* The port raises its acknowledge for a write launched at the edge before
+  the reset at the reset's first edge.
+* The register unit acknowledges a lane access whose port acknowledge it
+  sees at the first or the second edge of the reset.
+* The rx half keeps a request whose ``req_valid`` it has raised open for
+  the first three edges of the reset. It answers the request with the
+  register unit's acknowledge if one comes, and ERROR at the third edge
+  otherwise. A reset too short for that wait, which is below the minimum
+  length, leaves the request withdrawn, and the rx half then answers it
+  ERROR.
+* The rx half changes its answer data and error flag only with its answer
+  toggle, so an answer already crossing into hclk keeps its value.
+* The hclk half waits for the answer of every request it has sent, whatever
+  the copy of the rx reset shows. The order in which that copy and the
+  answer toggle reach hclk therefore does not matter, even when a
+  synchronizer resolves a cycle late.
+
+A transfer not yet sent is answered ERROR from the edge at which the copy of
+the rx reset reaches hclk, and no request is sent while the copy is high.
 
 Registers
 ~~~~~~~~~

@@ -178,9 +178,16 @@ Runs
        point of the schedule
    * - ``+test=reset_sweep``
      - hresetn and then rx_rst_n asserted in each cycle of one table write
-       and of one 46-bit commit.
-     - A transfer answered OKAY has run once, one answered ERROR or cut off
-       has run once or not at all, and none runs again after the next write
+       and of one 46-bit commit. Then, with the lane disabled and idle,
+       rx_rst_n falling 0 to 13.8 ns after the address phase, in 600 ps
+       steps and held 40 ns, over 48 coefficient commits and 24 each of
+       tone state commits, error power clears (commits of 0), table writes,
+       error power low-half reads and ``STEP`` writes.
+     - A transfer answered OKAY has run once, one answered ERROR has not
+       run, one cut off by hresetn has run once or not at all, and none
+       runs again after the next write. A cut commit or table write changed
+       its word exactly when it was answered OKAY, a cut read answered OKAY
+       returns the word, and ``STEP`` holds its reset value after the reset
    * - ``+test=host``
      - Reads at every symbol phase with adaptation on, seeds and error power
        clears against adaptation and with freeze on, a low half written
@@ -412,6 +419,9 @@ What is not covered
 * A host write and a counter increment in the same cycle, which the ports
   cannot aim at.
 * Scan shift and the clock gates in test mode.
+* Whether a register write or a clearing read that an rx reset cuts off
+  was performed, since the reset clears its target. The host path unit
+  bench checks it against the register unit's own signals.
 * The internal properties that the specification asks to be asserted
   (every buffer word read before it is overwritten, two reads of a tone at
   least 36 cycles apart, the read-to-write distance of every tone). The
