@@ -176,8 +176,8 @@ the usual two cycles, when:
 * an rx reset cuts off its access before the access is performed
 
 An ERROR transfer has no effect, and a transfer whose access was performed
-is answered OKAY, also when an rx reset falls in its data phase. ``ahb_hrdata`` is 0 except in the last cycle
-of a read's data phase.
+is answered OKAY, also when an rx reset falls in its data phase.
+``ahb_hrdata`` is 0 except in the last cycle of a read's data phase.
 
 The slave leaves reset two hclk cycles after ``hresetn`` rises, but an
 address phase in either of those cycles is accepted as usual. Its data phase
