@@ -97,13 +97,13 @@
       "+test=reset_sweep",
       "+test=host +seed=1",
       "+test=host +seed=2",
-      "+test=offsets +seed=1",
-      "+test=offsets +seed=2",
+      "+test=offsets",
       "+test=fifo",
       "+test=swap",
       "+test=disabled",
       "+test=ahb",
-      "+test=counters"
+      "+test=counters",
+      "+test=link"
     ],
     "defines": {
       "RX_TAPS": "6"

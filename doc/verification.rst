@@ -223,9 +223,22 @@ Runs
        streaming.
      - AHB-Lite port: ERROR in two cycles with no effect, zero-wait OKAY
        for IDLE and BUSY
+   * - ``+test=link``
+     - A clean 64-QAM link: 45 sample units a level on tones 1 to 127,
+       zero-padded symbols through the channel 1 + 0.22 z^-1 - 0.08 z^-2,
+       nb = 6 and g = 186414, tap 0 seeded with 1/H and everything else
+       zero, ``OFFSET`` 0. First 600 symbols at ``STEP`` 0xA8, then, after a
+       reset of all three domains, 2,000 symbols at 0x88 with two taps and
+       9,000 with more.
+     - Adaptation: every FEC word equals the bits sent, no sample clips,
+       the error power of the first and last 12 symbols is reported and
+       read against the model, and the tail taps of eight tones stay within
+       300 of 0
 
-``host`` and ``offsets`` run with seeds 1 and 2, which choose the tones,
-the steps, the gap lengths and the symbol phases.
+``host`` runs with seeds 1 and 2, which choose the tones, the steps, the
+gap lengths and the symbol phases. ``offsets`` without a seed runs seed 1
+and then, after a reset of all three domains, seed 2, each with the
+generator of its seed.
 
 Release 2.1
 -----------

@@ -242,6 +242,7 @@ module rx_lane_tb;
   function automatic void take_word(bit [63:0] data);
     int found;
     words_popped++;
+    if (link_check) link_word(data);
     if (expect_stream.word.size() == 0) begin
       fail($sformatf("FEC word %0d (%h) came with no word expected", words_popped, data));
       return;
@@ -283,6 +284,7 @@ module rx_lane_tb;
   `include "rx_lane_tb_control.svh"
   `include "rx_lane_tb_resets.svh"
   `include "rx_lane_tb_counters.svh"
+  `include "rx_lane_tb_link.svh"
 
   // run dispatch
   initial begin
@@ -305,6 +307,7 @@ module rx_lane_tb;
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       "counters": run_counters();
+      "link": run_link();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -165,7 +165,10 @@
     wait (hresetn);
   endtask
 
+  bit lane_powered = 0;
+
   task automatic power_up();
+    lane_powered = 1;
     hreset_hold = 24;
     #61ns;
     @(negedge host_clk);
@@ -339,8 +342,15 @@
   endfunction
 
   // Power up, load the lane and start the traffic.
+  // A later start resets all three domains in place of the power-up.
   task automatic start_lane(bit all_tones, int step, bit freeze);
-    power_up();
+    adc_streaming = 0;
+    if (lane_powered) begin
+      all_reset_pulse(24);
+      repeat (8) @(posedge hclk);
+    end else begin
+      power_up();
+    end
     choose_loading(all_tones);
     init_lane(all_tones);
     if (step != 'h88) begin

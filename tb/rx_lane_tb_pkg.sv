@@ -32,6 +32,10 @@ package rx_lane_tb_pkg;
   localparam int GAIN_NOMINAL = 32 * 4096;
   localparam int COEF_UNITY = 1 << 21;
 
+  // A level of 45 sample units gives X = 22.5 a level, which g = 186414 puts at y = 1024.
+  localparam real LINK_LEVEL = 45.0;
+  localparam int LINK_GAIN = 186414;
+
   // AHB responses as the bench records them
   localparam int RESP_OKAY    = 0;
   localparam int RESP_ERROR   = 1;
@@ -172,6 +176,7 @@ package rx_lane_tb_pkg;
     int echo_delay;
     int symbols_made;
     sent_symbol sent [$];
+    int clipped;
     protected tb_random rng;
     protected real cosine [256];
     protected int pending [$];
@@ -183,6 +188,7 @@ package rx_lane_tb_pkg;
       for (int m = 0; m < 256; m++) cosine[m] = $cos(2.0 * PI * m / 256.0);
       foreach (bits[k]) bits[k] = 0;
       symbols_made = 0;
+      clipped = 0;
     endfunction
 
     // Restart at a symbol boundary, which the lane sees at sample count 0.
@@ -192,10 +198,9 @@ package rx_lane_tb_pkg;
       symbols_made = 0;
     endfunction
 
-    function void make_symbol();
+    virtual function void make_symbol();
       real x [288];
       real y;
-      int sample;
       int n_re, n_im, m_re, m_im;
       real a_re, a_im;
       sent_symbol levels;
@@ -223,13 +228,20 @@ package rx_lane_tb_pkg;
       for (int n = 0; n < 288; n++) begin
         y = x[n];
         if (n >= echo_delay) y += echo_gain * x[n - echo_delay];
-        sample = (y >= 0.0) ? int'($floor(y + 0.5)) : -int'($floor(-y + 0.5));
-        if (sample > 127) sample = 127;
-        if (sample < -128) sample = -128;
-        pending.push_back(sample);
+        pending.push_back(quantize(y));
       end
       sent.push_back(levels);
       symbols_made++;
+    endfunction
+
+    // Round to the ADC's 8 bits, counting the samples that clip.
+    protected function int quantize(real y);
+      int sample;
+      sample = (y >= 0.0) ? int'($floor(y + 0.5)) : -int'($floor(-y + 0.5));
+      if (sample > 127 || sample < -128) clipped++;
+      if (sample > 127) sample = 127;
+      if (sample < -128) sample = -128;
+      return sample;
     endfunction
 
     function bit [63:0] next_word();
@@ -241,6 +253,57 @@ package rx_lane_tb_pkg;
         word[8 * i +: 8] = 8'(sample);
       end
       return word;
+    endfunction
+  endclass
+
+  // A 64-QAM link: levels -7 to 7 at 45 units on tones 1 to 127, 256 samples and 32 zeros a symbol,
+  // through the channel 1 + 0.22 z^-1 - 0.08 z^-2.
+  class link_source extends dmt_source;
+    real channel [3] = '{1.0, 0.22, -0.08};
+
+    function new(tb_random rng);
+      super.new(rng);
+      foreach (bits[k]) bits[k] = (k == 0) ? 0 : 6;
+    endfunction
+
+    // channel response at a tone
+    function void response(int k, output real h_re, output real h_im);
+      h_re = 0.0;
+      h_im = 0.0;
+      foreach (channel[n]) begin
+        h_re += channel[n] * $cos(2.0 * PI * k * n / 256.0);
+        h_im -= channel[n] * $sin(2.0 * PI * k * n / 256.0);
+      end
+    endfunction
+
+    virtual function void make_symbol();
+      real x [288];
+      real y;
+      real a_re, a_im;
+      sent_symbol levels;
+      foreach (x[n]) x[n] = 0.0;
+
+      // draw the points and sum the tones
+      levels.level_re[0] = 0;
+      levels.level_im[0] = 0;
+      for (int k = 1; k < 128; k++) begin
+        levels.level_re[k] = 2 * rng.below(8) - 7;
+        levels.level_im[k] = 2 * rng.below(8) - 7;
+        a_re = 2.0 * LINK_LEVEL * levels.level_re[k] / 256.0;
+        a_im = 2.0 * LINK_LEVEL * levels.level_im[k] / 256.0;
+        for (int n = 0; n < 256; n++) begin
+          x[n] += a_re * cosine[(k * n) & 255] - a_im * cosine[((k * n) - 64) & 255];
+        end
+      end
+
+      // pass the channel, whose memory ends within the zero pad
+      for (int n = 0; n < 288; n++) begin
+        y = 0.0;
+        foreach (channel[i]) if (n >= i) y += channel[i] * x[n - i];
+        pending.push_back(quantize(y));
+      end
+      sent.push_back(levels);
+      symbols_made++;
     endfunction
   endclass
 

@@ -142,11 +142,26 @@
     stream_symbols(1);
   endtask
 
+  // Without a seed the run takes seeds 1 and 2 in turn, each from its own generator and a reset.
   task automatic run_offsets();
+    if ($test$plusargs("seed=")) begin
+      offsets_pass();
+      return;
+    end
+    for (int pass = 1; pass <= 2; pass++) begin
+      seed = pass;
+      rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
+      source = new(rng);
+      $display("offsets with seed %0d", seed);
+      offsets_pass();
+    end
+  endtask
+
+  task automatic offsets_pass();
     int deltas [$];
     int value;
     int gap;
-    deadline = 80us;
+    deadline = $realtime + 80us;
     start_lane(0, 'h44, 0);
     stream_symbols(2);
 

@@ -21,12 +21,12 @@ runs=(
   "+test=reset_sweep"
   "+test=host +seed=1"
   "+test=host +seed=2"
-  "+test=offsets +seed=1"
-  "+test=offsets +seed=2"
+  "+test=offsets"
   "+test=fifo"
   "+test=swap"
   "+test=disabled"
   "+test=ahb"
+  "+test=link"
 )
 # runs of another design file
 design_file=${BENCH_DESIGN:-design_${GRADE:-625}.json}
