@@ -238,7 +238,7 @@ ignored on write.
      - 3:0 mu_w, 7:4 mu_b
      - RW
      - 0x88
-     - LMS step sizes as right shifts
+     - LMS step sizes as right shifts, rounded to nearest
    * - 0x000C
      - ``BIT_SWAP``
      - 0 pending, 1 active page

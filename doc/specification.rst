@@ -249,11 +249,22 @@ so that a later bit swap can use them. With mu_w and mu_b from register
 ``STEP`` and q the previous decision read with the tone:
 
 * tap 0: tr = er·sgn(x0r) + ei·sgn(x0i), ti = ei·sgn(x0r) - er·sgn(x0i),
-  w0r = sat23(w0r + (tr >>> mu_w)), w0i = sat23(w0i + (ti >>> mu_w))
-* tap i >= 1: w_ir = sat23(w_ir + ((er·sgn(xi)) >>> mu_w)),
-  w_ii = sat23(w_ii + ((ei·sgn(xi)) >>> mu_w))
+  w0r = sat23(w0r + rs(tr, mu_w)), w0i = sat23(w0i + rs(ti, mu_w))
+* tap i >= 1: w_ir = sat23(w_ir + rs(er·sgn(xi), mu_w)),
+  w_ii = sat23(w_ii + rs(ei·sgn(xi), mu_w))
 * DFE: tr = er·sgn(qr) + ei·sgn(qi), ti = ei·sgn(qr) - er·sgn(qi),
-  br = sat19(br - (tr >>> mu_b)), bi = sat19(bi - (ti >>> mu_b))
+  br = sat19(br - rs(tr, mu_b)), bi = sat19(bi - rs(ti, mu_b))
+
+Every step is rounded to the nearest integer, halves away from zero, so
+rs(x, mu) = round(x / 2^mu) and rs(x, 0) = x. For mu > 0 this is
+
+  rs(x, mu) = (x >>> mu) + (x[mu-1] & (x >= 0 | x[mu-2:0] != 0)),
+
+where x[mu-2:0] is empty for mu = 1. The rounding has no bias, because
+rs(-x, mu) = -rs(x, mu). A shift alone rounds towards minus infinity, which
+would move a coefficient at its right value by one LSB about every other
+symbol. The added bit enters as the carry of the add, and for b as the
+borrow of the subtraction.
 
 A tone's words are read when its X[k] enters the lane and written back at
 most 34 cycles later. The next read of the same tone comes at least 36
@@ -572,9 +583,10 @@ there, so its line ends at that stage.
      - 6
    * - error from the slicer, ``e_valid``
      - 11
-   * - steps formed and shifted by mu_w
+   * - steps formed and shifted by mu_w, their rounding bits found
      - 12
-   * - coefficients updated and saturated, write registered
+   * - coefficients updated with the rounding bits as carry, and saturated,
+       write registered
      - 13
    * - write-back
      - 14
@@ -582,7 +594,8 @@ there, so its line ends at that stage.
 The read-to-write distance is therefore 14 cycles. The words are written back
 only when ``e_update`` is set or a host commit replaces them, since otherwise
 the macro already holds them. mu_w is taken in cycle 10, the cycle before
-``e_valid``.
+``e_valid``, together with the masks of the bit below the shift and of the
+bits under it.
 
 A host read is set up in a cycle in which no tone enters and the lane sets up
 no write-back of the same word. The macro is read two cycles later, and
@@ -624,9 +637,11 @@ edge at which the tone state and the table are read.
      - 7
    * - y, levels, error and data bits, ``e_valid`` and ``bits_valid``
      - 8
-   * - b steps formed and shifted by mu_b, error power read set up
+   * - b steps formed and shifted by mu_b, their rounding bits found, error
+       power read set up
      - 9
-   * - b updated, decision appended, tone state write registered
+   * - b updated with the rounding bits as borrow, decision appended, tone
+       state write registered
      - 10
    * - tone state write-back, error power read, squares of the error (three
        stages)
@@ -641,8 +656,8 @@ edge at which the tone state and the table are read.
 ``SLICE_LATENCY`` is 5 cycles, from ``z_valid`` to ``e_valid``. The
 read-to-write distance is 11 cycles for the tone state and 3 cycles for the
 error power. The table is only read by the lane. ``freeze`` is taken with
-``z_freeze`` in the cycle of ``z_valid`` (cycle 3), and mu_b in cycle 7, the
-cycle before ``e_valid``.
+``z_freeze`` in the cycle of ``z_valid`` (cycle 3), and mu_b with its rounding
+masks in cycle 7, the cycle before ``e_valid``.
 
 Host reads and commits of the tone state and the error power follow the
 equalizer's rules, each on its own macro. A tone enters the tone state macro

@@ -99,6 +99,16 @@ package rx_model_pkg;
       return -int'($floor(-value + 0.5));
     endfunction
 
+    // Divide by 2^mu and round to nearest, halves away from zero, so that an LMS step has no bias:
+    // (x >>> mu) + r, with r = x[mu-1] & (x >= 0 | x[mu-2:0] != 0).
+    static function longint round_shift(longint value, int mu);
+      longint half;
+      if (mu == 0) return value;
+      half = longint'(1) <<< (mu - 1);
+      if ((value & half) != 0 && (value >= 0 || (value & (half - 1)) != 0)) return (value >>> mu) + 1;
+      return value >>> mu;
+    endfunction
+
     static function longint sgn(longint value);
       return (value < 0) ? -1 : 1;
     endfunction
@@ -478,16 +488,16 @@ package rx_model_pkg;
       if (adapt && nb != 0) begin
         t_r = e_re * sgn(x0r) + e_im * sgn(x0i);
         t_i = e_im * sgn(x0r) - e_re * sgn(x0i);
-        w_re[0] = sat(w_re[0] + (t_r >>> mu_w), 23);
-        w_im[0] = sat(w_im[0] + (t_i >>> mu_w), 23);
+        w_re[0] = sat(w_re[0] + round_shift(t_r, mu_w), 23);
+        w_im[0] = sat(w_im[0] + round_shift(t_i, mu_w), 23);
         for (int i = 1; i < taps; i++) begin
-          w_re[i] = sat(w_re[i] + ((e_re * sgn(x_tail[i])) >>> mu_w), 23);
-          w_im[i] = sat(w_im[i] + ((e_im * sgn(x_tail[i])) >>> mu_w), 23);
+          w_re[i] = sat(w_re[i] + round_shift(e_re * sgn(x_tail[i]), mu_w), 23);
+          w_im[i] = sat(w_im[i] + round_shift(e_im * sgn(x_tail[i]), mu_w), 23);
         end
         t_r = e_re * sgn(q_re) + e_im * sgn(q_im);
         t_i = e_im * sgn(q_re) - e_re * sgn(q_im);
-        b_re = sat(b_re - (t_r >>> mu_b), 19);
-        b_im = sat(b_im - (t_i >>> mu_b), 19);
+        b_re = sat(b_re - round_shift(t_r, mu_b), 19);
+        b_im = sat(b_im - round_shift(t_i, mu_b), 19);
         for (int i = 0; i < taps; i++) coef[lane][i][c] = make_coef(int'(w_re[i]), int'(w_im[i]));
       end
 

@@ -78,7 +78,11 @@ module rx_pteq
   logic signed [17:0] cross_imag;
   logic signed [18:0] step0_real;
   logic signed [18:0] step0_imag;
+  logic signed [17:0] minus_real;
+  logic signed [17:0] minus_imag;
   logic [3:0] mu_w_q;
+  logic [14:0] half_mask_q;
+  logic [14:0] below_mask_q;
   logic u1_valid;
   logic [4:0] u1_index;
   logic u1_update;
@@ -89,6 +93,12 @@ module rx_pteq
   logic signed [17:0] u1_neg_real;
   logic signed [17:0] u1_pos_imag;
   logic signed [17:0] u1_neg_imag;
+  logic u1_round0_real;
+  logic u1_round0_imag;
+  logic u1_round_pos_real;
+  logic u1_round_neg_real;
+  logic u1_round_pos_imag;
+  logic u1_round_neg_imag;
   logic [45:0] new_word [TAPS];
 
   // host port and tones in flight
@@ -249,6 +259,8 @@ module rx_pteq
     cross_imag = sign_late[1] ? -18'(error_imag) : 18'(error_imag);
     step0_real = 19'(lead_real) + 19'(cross_imag);
     step0_imag = 19'(lead_imag) - 19'(cross_real);
+    minus_real = -18'(error_real);
+    minus_imag = -18'(error_imag);
   end
 
   always_ff @(posedge clk) begin
@@ -265,6 +277,14 @@ module rx_pteq
     mu_w_q <= mu_w;
   end
 
+  // decode the bit below the shift and the bits under it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 15; i++) begin
+      half_mask_q[i] <= 4'(i + 1) == mu_w;
+      below_mask_q[i] <= 4'(i + 1) < mu_w;
+    end
+  end
+
   always_ff @(posedge clk) begin
     u1_index <= e_index;
     u1_update <= e_update;
@@ -272,9 +292,21 @@ module rx_pteq
     u1_step0_real <= step0_real >>> mu_w_q;
     u1_step0_imag <= step0_imag >>> mu_w_q;
     u1_pos_real <= 18'(error_real) >>> mu_w_q;
-    u1_neg_real <= (-18'(error_real)) >>> mu_w_q;
+    u1_neg_real <= minus_real >>> mu_w_q;
     u1_pos_imag <= 18'(error_imag) >>> mu_w_q;
-    u1_neg_imag <= (-18'(error_imag)) >>> mu_w_q;
+    u1_neg_imag <= minus_imag >>> mu_w_q;
+  end
+
+  // Round every step to nearest, halves away from zero, because the shift alone rounds
+  // down and walks a settled coefficient away by one LSB every other symbol. The round
+  // bits are found beside the shift and go in as the carry of the coefficient add.
+  always_ff @(posedge clk) begin
+    u1_round0_real <= round_up(step0_real[18], step0_real[14:0], half_mask_q, below_mask_q);
+    u1_round0_imag <= round_up(step0_imag[18], step0_imag[14:0], half_mask_q, below_mask_q);
+    u1_round_pos_real <= round_up(error_real[16], error_real[14:0], half_mask_q, below_mask_q);
+    u1_round_neg_real <= round_up(minus_real[17], minus_real[14:0], half_mask_q, below_mask_q);
+    u1_round_pos_imag <= round_up(error_imag[16], error_imag[14:0], half_mask_q, below_mask_q);
+    u1_round_neg_imag <= round_up(minus_imag[17], minus_imag[14:0], half_mask_q, below_mask_q);
   end
 
   // add the steps to the coefficients
@@ -282,15 +314,21 @@ module rx_pteq
     for (int t = 0; t < TAPS; t++) begin
       logic signed [18:0] step_real;
       logic signed [18:0] step_imag;
+      logic carry_real;
+      logic carry_imag;
       if (t == 0) begin
         step_real = u1_step0_real;
         step_imag = u1_step0_imag;
+        carry_real = u1_round0_real;
+        carry_imag = u1_round0_imag;
       end else begin
         step_real = u1_tail_sign[t] ? 19'(u1_neg_real) : 19'(u1_pos_real);
         step_imag = u1_tail_sign[t] ? 19'(u1_neg_imag) : 19'(u1_pos_imag);
+        carry_real = u1_tail_sign[t] ? u1_round_neg_real : u1_round_pos_real;
+        carry_imag = u1_tail_sign[t] ? u1_round_neg_imag : u1_round_pos_imag;
       end
-      new_word[t][22:0] = add_sat(coef_late[t*46 +: 23], step_real);
-      new_word[t][45:23] = add_sat(coef_late[t*46+23 +: 23], step_imag);
+      new_word[t][22:0] = add_sat(coef_late[t*46 +: 23], step_real, carry_real);
+      new_word[t][45:23] = add_sat(coef_late[t*46+23 +: 23], step_imag, carry_imag);
     end
   end
 
@@ -398,15 +436,29 @@ module rx_pteq
   end
 
   function automatic logic [22:0] add_sat(input logic signed [22:0] value,
-                                          input logic signed [18:0] step);
+                                          input logic signed [18:0] step,
+                                          input logic carry);
     logic signed [23:0] sum;
-    sum = 24'(value) + 24'(step);
+    sum = 24'(value) + 24'(step) + 24'(carry);
     if (sum > 24'sd4194303) begin
       return 23'h3fffff;
     end else if (sum < -24'sd4194304) begin
       return 23'h400000;
     end
     return sum[22:0];
+  endfunction
+
+  // A shifted value rounds up when the bit below the shift is set, unless the value
+  // is negative and the bits under that one are clear (a negative half).
+  function automatic logic round_up(input logic negative,
+                                    input logic [14:0] low,
+                                    input logic [14:0] half,
+                                    input logic [14:0] below);
+    logic half_set;
+    logic below_set;
+    half_set = |(low & half);
+    below_set = |(low & below);
+    return half_set & (~negative | below_set);
   endfunction
 
   // The checks wait for a reset of four cycles. The flops that they read start from any value, and

@@ -82,12 +82,16 @@ module rx_slicer
   logic signed [18:0] step_real;
   logic signed [18:0] step_imag;
   logic [3:0] mu_b_q;
+  logic [14:0] half_mask_q;
+  logic [14:0] below_mask_q;
   logic u1_valid;
   logic [4:0] u1_index;
   logic u1_update;
   logic [7:0] u1_decision;
   logic signed [18:0] u1_step_real;
   logic signed [18:0] u1_step_imag;
+  logic u1_round_real;
+  logic u1_round_imag;
   logic [45:0] state_word;
 
   // error power
@@ -331,6 +335,14 @@ module rx_slicer
     mu_b_q <= mu_b;
   end
 
+  // decode the bit below the shift and the bits under it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 15; i++) begin
+      half_mask_q[i] <= 4'(i + 1) == mu_b;
+      below_mask_q[i] <= 4'(i + 1) < mu_b;
+    end
+  end
+
   always_ff @(posedge clk) begin
     u1_index <= e_index;
     u1_update <= e_update;
@@ -339,12 +351,20 @@ module rx_slicer
     u1_step_imag <= step_imag >>> mu_b_q;
   end
 
+  // Round the b steps to nearest, halves away from zero, because the shift alone rounds
+  // down and walks a settled b by one LSB every other symbol. The round bits are found
+  // beside the shift and taken off with the step.
+  always_ff @(posedge clk) begin
+    u1_round_real <= round_up(step_real[18], step_real[14:0], half_mask_q, below_mask_q);
+    u1_round_imag <= round_up(step_imag[18], step_imag[14:0], half_mask_q, below_mask_q);
+  end
+
   // update b and append the new decision
   always_comb begin
     state_word[45:38] = u1_decision;
     if (u1_update) begin
-      state_word[18:0] = sub_sat(b_late[18:0], u1_step_real);
-      state_word[37:19] = sub_sat(b_late[37:19], u1_step_imag);
+      state_word[18:0] = sub_sat(b_late[18:0], u1_step_real, u1_round_real);
+      state_word[37:19] = sub_sat(b_late[37:19], u1_step_imag, u1_round_imag);
     end else begin
       state_word[37:0] = b_late;
     end
@@ -518,15 +538,29 @@ module rx_slicer
   end
 
   function automatic logic [18:0] sub_sat(input logic signed [18:0] value,
-                                          input logic signed [18:0] step);
+                                          input logic signed [18:0] step,
+                                          input logic borrow);
     logic signed [19:0] difference;
-    difference = 20'(value) - 20'(step);
+    difference = 20'(value) - 20'(step) - 20'(borrow);
     if (difference > 20'sd262143) begin
       return 19'h3ffff;
     end else if (difference < -20'sd262144) begin
       return 19'h40000;
     end
     return difference[18:0];
+  endfunction
+
+  // A shifted value rounds up when the bit below the shift is set, unless the value
+  // is negative and the bits under that one are clear (a negative half).
+  function automatic logic round_up(input logic negative,
+                                    input logic [14:0] low,
+                                    input logic [14:0] half,
+                                    input logic [14:0] below);
+    logic half_set;
+    logic below_set;
+    half_set = |(low & half);
+    below_set = |(low & below);
+    return half_set & (~negative | below_set);
   endfunction
 
   // The checks wait for a reset of four cycles. The flops that they read start from any value, and

@@ -222,6 +222,32 @@ module rx_model_tb;
     end
   endtask
 
+  // Step rounding against real division, both signs
+
+  task automatic test_step_rounding();
+    bit exact;
+    bit symmetric;
+    longint got;
+    $display("step rounding");
+    exact = 1;
+    symmetric = 1;
+    for (int mu = 0; mu < 16; mu++) begin
+      for (longint x = -70000; x <= 70000; x += (mu < 4) ? 1 : 7) begin
+        got = rx_model::round_shift(x, mu);
+        if (real'(got) != round_away(real'(x) / real'(longint'(1) <<< mu))) begin
+          if (exact) $display("  round_shift(%0d, %0d) = %0d", x, mu, got);
+          exact = 0;
+        end
+        if (rx_model::round_shift(-x, mu) != -got) symmetric = 0;
+      end
+    end
+    check(exact, "steps rounded to nearest, halves away from zero");
+    check(symmetric, "steps rounded without bias");
+    check(rx_model::round_shift(-1, 8) == 0 && rx_model::round_shift(-128, 8) == -1
+          && rx_model::round_shift(-127, 8) == 0 && rx_model::round_shift(128, 8) == 1,
+          "small negative steps at mu 8");
+  endtask
+
   // Tone arithmetic by hand
 
   task automatic test_tone_arithmetic();
@@ -248,10 +274,10 @@ module rx_model_tb;
     send_symbol(model, samples, cycle);
     check(model.symbol_count == 1 && !model.last_frozen, "zero symbol started unfrozen");
     check(model.errpow[1][3] == 46'd1077625, $sformatf("error power %0d, want 1077625", model.errpow[1][3]));
-    check(model.state[1][3] == model.make_state(-103, -51, 1, 1), "DFE update and decision (1, 1)");
-    check(model.coef[1][0][3] == model.make_coef(2097175, -367), "tap 0 update");
-    check(model.coef[1][1][3] == model.make_coef(1195, -1172), "tap 1 update");
-    check(model.coef[1][5][3] == model.make_coef(195, -172), "tap 5 update");
+    check(model.state[1][3] == model.make_state(-103, -52, 1, 1), "DFE update and decision (1, 1)");
+    check(model.coef[1][0][3] == model.make_coef(2097176, -366), "tap 0 update");
+    check(model.coef[1][1][3] == model.make_coef(1195, -1171), "tap 1 update");
+    check(model.coef[1][5][3] == model.make_coef(195, -171), "tap 5 update");
     check(model.errpow[0][3] == 46'd2097152, "zero-gain tone error power");
     check(model.state[0][3] == model.make_state(-256, 0, 1, 1), "zero-gain tone state");
     check(model.stream_bits() == 6, $sformatf("stream bits %0d, want 6", model.stream_bits()));
@@ -262,7 +288,7 @@ module rx_model_tb;
     check(model.words_ready() == 1, "one word after 66 bits");
     word = model.pop_word();
     check(word == 64'hFFFF_FFFF_FFFF_FFEB, $sformatf("packed word %h", word));
-    check(model.coef[1][0][3] == model.make_coef(2097175, -367), "no update with no bits");
+    check(model.coef[1][0][3] == model.make_coef(2097176, -366), "no update with no bits");
 
     // constant symbol through tone 0 with one tail tap
     model.table_word[0][0] = model.make_table(4096, 7);
@@ -621,6 +647,7 @@ module rx_model_tb;
     void'($urandom(20260417));
 
     test_transform();
+    test_step_rounding();
     test_tone_arithmetic();
     test_link(400, 100, 'h80);
     test_schedule();

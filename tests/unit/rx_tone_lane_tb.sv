@@ -220,6 +220,17 @@ module rx_tone_lane_tb;
     return (value >= 0) ? 1 : -1;
   endfunction
 
+  // step divided by 2^mu, rounded to nearest with halves away from zero, from its magnitude
+  function automatic longint round_step(input longint value, input int mu);
+    longint magnitude;
+    if (mu == 0) begin
+      return value;
+    end
+    magnitude = (value < 0) ? -value : value;
+    magnitude = (magnitude + (longint'(1) <<< (mu - 1))) >>> mu;
+    return (value < 0) ? -magnitude : magnitude;
+  endfunction
+
   function automatic logic [31:0] model_z(input tone_record t);
     longint acc_real;
     longint acc_imag;
@@ -336,8 +347,8 @@ module rx_tone_lane_tb;
       step_real = e_real * s_real;
       step_imag = e_imag * s_real;
     end
-    w_real = sat(w_real + (step_real >>> mu), 23);
-    w_imag = sat(w_imag + (step_imag >>> mu), 23);
+    w_real = sat(w_real + round_step(step_real, mu), 23);
+    w_imag = sat(w_imag + round_step(step_imag, mu), 23);
     return {23'(w_imag), 23'(w_real)};
   endfunction
 
@@ -359,8 +370,8 @@ module rx_tone_lane_tb;
     if (t.update) begin
       step_real = e_real * s_real + e_imag * s_imag;
       step_imag = e_imag * s_real - e_real * s_imag;
-      b_real = sat(b_real - (step_real >>> mu), 19);
-      b_imag = sat(b_imag - (step_imag >>> mu), 19);
+      b_real = sat(b_real - round_step(step_real, mu), 19);
+      b_imag = sat(b_imag - round_step(step_imag, mu), 19);
     end
     return {t.decision, 19'(b_imag), 19'(b_real)};
   endfunction
