@@ -383,7 +383,8 @@ flow's repair settings. Rows 27 and 28 come from the budget step itself.
        start each clock at a random phase, and run at both grades. The
        verification document states the lane bench's phase coverage at
        625 ps.
-     - ``make unit`` at both grades in continuous integration
+     - ``make unit`` at both grades, in continuous integration (group
+       ``ci-lane-function``)
    * - 27
      - Synthesis at 625 ps gives 6,048 more cells and 457 more inverters
        than at 680 ps, which breaks the ceilings of 22,965 inverters and
@@ -467,9 +468,12 @@ The plan of release 2.1, a change of the statistics counters in metal on the
      - Continuous integration had 188 s left, less than the routed checks of
        a second database take.
      - medium
-     - CI runs the function and routed checks of 2.1 only; 2.0's
-       configuration runs in ``make signoff``.
-     - ``.ci/run`` on a clean clone with an empty home (release note of 2.1)
+     - Release 2.1's CI ran the function and routed checks of 2.1 only. The
+       two-tap lane is now laid out from main's RTL, and CI runs its function
+       checks with coverage and mutants, its unit benches and its flow through
+       detailed routing, the ECO stage and GDS with the routed checks.
+     - ``.ci/run`` on a clean clone with an empty home (the README gives its
+       time)
    * - 33
      - Sign-off's lock fails on a configuration that has no locked limits
        file of its own name.
@@ -546,9 +550,9 @@ sign-off's help on levels, layout, timing and function, and added rows 35 to 37.
        copies, green.
      - high
      - CI routes the block and writes its views, routes the top on them, proves both levels'
-       netlists equal to their RTL, runs ``--early`` at both levels, the function checks with
-       mutants at both levels, and 2.1's lock, design and bench checks with the digest of 2.0's
-       synthesized netlist, in three groups side by side.
+       netlists equal to their RTL, runs ``--early`` at both levels and the function checks with
+       coverage and mutants at both levels, beside the two-tap lane's function checks and flow,
+       in four groups side by side.
      - ``.ci/run`` on a clean clone with an empty home, its time recorded on the first six-tap build
 
 Lesser points of the review are settled in the specification's section on the six-tap lane:

@@ -247,33 +247,11 @@ gap lengths and the symbol phases. ``offsets`` without a seed runs seed 1
 and then, after a reset of all three domains, seed 2, each with the
 generator of its seed.
 
-Release 2.1
------------
+Statistics counters
+-------------------
 
-Release 2.1 changes the statistics counters (interface document, section
-Registers) in metal on the 2.0 layout, so the locked bench and model stay as
-they are and 2.1's copies are patched: ``eco/counters/bench.patch`` and
-``eco/counters/model.patch``, which ``make eco-sources`` applies in
-``build/rx_lane_eco/src``. Sign-off's design files of 2.1
-(``eco/counters/design_625.json`` and ``design_680.json``) name those copies.
-Run the bench of 2.1 with::
-
-    make eco-sources
-    BENCH_DESIGN=eco/counters/design_625.json BENCH_BUILD=build/bench_eco_625 bash tests/run_bench.sh
-
-The patch changes four expectations that 2.1 alters, each where the 2.0
-bench expected a write to clear or a read to leave a count:
-
-* ``check_counters`` in ``rx_lane_tb_common.svh`` and the ``SYMBOL_COUNT``
-  check while disabled in ``rx_lane_tb_control.svh`` clear the model's
-  copies of ``SYMBOL_COUNT`` and ``DROPPED_SYMBOLS`` with each read;
-* the write of ``SYMBOL_COUNT`` in ``rx_lane_tb_host.svh`` no longer clears
-  the model's count;
-* ``DROPPED_WORDS`` reads 0 after the read that returned the drop count in
-  ``rx_lane_tb_stream.svh``.
-
-It adds the run ``+test=counters`` (``tb/rx_lane_tb_counters.svh``), the
-twelfth:
+The run ``+test=counters`` (``tb/rx_lane_tb_counters.svh``) checks the
+counters' rules of the interface document, section Registers:
 
 .. list-table::
    :header-rows: 1
@@ -305,22 +283,14 @@ twelfth:
 
 Saturation at 0xFFFF and the 32-bit wrap are too far for the lane bench's
 time budget, which may not reach inside the lane either. The host unit bench
-(``eco/counters/unit.patch`` on ``tests/unit/rx_host_tb.sv``) forces the
-counters near both and reads them there, and sweeps hresetn over a clearing
-read. The FIFO-reset unit bench takes a read's value off its expected drop
-count. ``make eco-unit`` runs the unit benches of 2.1.
+(``tests/unit/rx_host_tb.sv``) forces the counters near both and reads them
+there, and sweeps hresetn over a clearing read. The FIFO-reset unit bench
+takes a read's value off its expected drop count.
 
-On 2.0's RTL the counters run fails and shows the losses that the change
-mends::
-
-    SYMBOL_COUNT polled by read then write: 28 of 85 events lost (reads 56, final 1)
-    DROPPED_WORDS polled by read then write in an overrun: 36 polls (34 nonzero) add up to 432, 39 left after them, 695 events, 224 lost
-    STATUS write of 1 in the cycle of a dropped word (offset -132): overflow reads 0 after it
-
-The runs fifo, swap and disabled fail there too, on the changed
-expectations. On 2.1's RTL all 12 runs pass at 625 and 680 ps. The sign-off
-fault ``tests/cases/fault_counters_2_0.patch`` puts 2.0's counters back into
-the patched copy, and the same four runs fail on it.
+The sign-off fault ``tests/cases/fault_counters_cleared_by_write.patch``
+clears the counters on any write, with the clear winning over an event, and
+``STATUS.overflow`` on a write of 1 over a drop. The two-tap and the six-tap
+top configurations both name it, and the bench must fail on it.
 
 Two weaknesses are known. A read clears only when the register unit
 acknowledges it (``command_live`` and ``req_valid`` in its DECODE cycle),
