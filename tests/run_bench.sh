@@ -27,6 +27,7 @@ runs=(
   "+test=disabled"
   "+test=ahb"
   "+test=link"
+  "+test=counters"
 )
 # runs of another design file
 design_file=${BENCH_DESIGN:-design_${GRADE:-625}.json}
