@@ -18,8 +18,15 @@ foreach lib $fast_libs {
     read_liberty -corner ff $lib
 }
 read_db $build/$from.odb
-read_sdc constraints/rx_lane_$mode.sdc
 source $platform/setRC.tcl
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/$from.spef
+}
+
+# Read the constraints on the extracted wires. Their port budgets count from the register nearest
+# the clock's mean arrival, which the SDC picks as it is read and sign-off picks on its extraction.
+# Picked before the parasitics, it made the scan inputs' hold read 7 ps better than in sign-off.
+read_sdc constraints/rx_lane_$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
@@ -39,9 +46,6 @@ proc mode_hold {label} {
         puts [format "eco: %s, %s %s hold worst %s ps, %d ends below 0" $label $::mode $corner \
             [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $ends]
     }
-}
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/$from.spef
 }
 mode_hold "routed"
 

@@ -392,13 +392,15 @@ if {$timed} {
     if {![file exists $sdc]} {
         fail "no constraints $sdc"
     } else {
-        read_sdc $sdc
         source $platform/setRC.tcl
-        set_propagated_clock [all_clocks]
         set spef [file rootname $database].spef
         foreach corner {ss ff} {
             read_spef -corner $corner $spef
         }
+        # The port budgets' reference register is picked as the constraints are read, as sign-off
+        # does it on the extracted wires
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
         say "$mode: parasitics read from $spef"
         foreach corner {ss ff} {
             foreach side {max min} {
