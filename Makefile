@@ -405,6 +405,8 @@ RESET_RUNS ?= rtl netlist
 RESET_RTL ?= $(RTL)
 RESET_NETLIST ?= $(BUILD)/synth.v
 RESET_DIR ?= $(DFT)/reset
+# A run takes seconds; one that waits for ever on a bus that never answers fails at this bound
+RESET_TIMEOUT_S ?= 900
 
 reset-check: $(BUILD)/synth.v
 	@$(MAKE) --no-print-directory reset-check-run
@@ -420,7 +422,8 @@ reset-check-run:
 	  if [[ $$run == netlist ]]; then flags="$(SIM_GATE_FLAGS)"; fi; \
 	  start=$$(date +%s); \
 	  status=0; \
-	  $(call SIM_RUN,$(RESET_DIR)/$$run.f,reset_check_tb,1) $$flags +taps=$(TAPS) > $(RESET_DIR)/$$run.log 2>&1 || status=$$?; \
+	  timeout $(RESET_TIMEOUT_S) $(call SIM_RUN,$(RESET_DIR)/$$run.f,reset_check_tb,1) $$flags +taps=$(TAPS) > $(RESET_DIR)/$$run.log 2>&1 || status=$$?; \
+	  if [[ $$status -eq 124 ]]; then echo "reset_check: $$run timed out after $(RESET_TIMEOUT_S) s"; fi; \
 	  grep -E '^reset_check|rror' $(RESET_DIR)/$$run.log | head -60 || true; \
 	  if [[ $$status -ne 0 ]] || ! grep -q '^reset_check: PASS' $(RESET_DIR)/$$run.log; then \
 	    echo "reset_check: FAIL $$run (exit $$status)"; \

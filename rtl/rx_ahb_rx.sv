@@ -67,8 +67,9 @@ module rx_ahb_rx
       end else begin
         state <= IDLE;
         request_taken <= request_sync;
+        // set even when equal, so that the toggle is known after a reset from power-up
+        answer_toggle <= request_sync;
         if (answer_toggle != request_sync) begin
-          answer_toggle <= request_sync;
           answer_error <= 1'b1;
           answer_data <= '0;
         end
