@@ -37,12 +37,13 @@ module rx_ahb_rx
     .q   (request_sync)
   );
 
-  // Count the cycles of a reset, for the wait below
+  // Mark the first two cycles of a reset, for the wait below. A shift of ones, not a count, so
+  // that it is known after two cycles of a reset from power-up.
   always_ff @(posedge clk) begin
     if (!rst) begin
       reset_count <= '0;
-    end else if (reset_count != 2'd3) begin
-      reset_count <= reset_count + 1'b1;
+    end else begin
+      reset_count <= {reset_count[0], 1'b1};
     end
   end
 
