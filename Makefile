@@ -155,7 +155,7 @@ HOLD_MAX ?= 2200
 hold-classes: $(BUILD)/eco.odb
 	@for stage in cts routed eco_func eco; do \
 	  ceiling=""; \
-	  if [[ $$stage == eco ]]; then ceiling="HOLD_MAX=$(HOLD_MAX)"; fi; \
+	  if [[ $$stage == eco ]]; then ceiling="HOLD_MAX=$(HOLD_MAX) HOLD_PENDING=tb/pending"; fi; \
 	  env $$ceiling HOLD_DB=$(BUILD)/$$stage.odb $(PNR) $(PNR_FLAGS) scripts/hold_classes.tcl > $(BUILD)/hold_classes_$$stage.log 2>&1 \
 	    || { grep -E '^hold_classes|rror' $(BUILD)/hold_classes_$$stage.log; exit 1; }; \
 	  grep '^hold_classes' $(BUILD)/hold_classes_$$stage.log; \
@@ -166,7 +166,7 @@ MAX_INVERTERS ?= 22965
 .PHONY: area-classes area-classes-fails
 area-classes: $(BUILD)/synth.v $(BUILD)/final.v
 	python3 scripts/area_classes.py --netlist "synthesized=$(BUILD)/synth.v" --netlist "routed=$(BUILD)/final.v" \
-	  --max-inverters synthesized=$(MAX_INVERTERS) --out $(BUILD)/area_classes.txt
+	  --max-inverters synthesized=$(MAX_INVERTERS) --pending tb/pending --out $(BUILD)/area_classes.txt
 
 # The class count on its bad inputs
 area-classes-fails:

@@ -223,12 +223,33 @@ def write_table(counts, title, handle):
     return total
 
 
+# The row reads "KEY  COUNT inverters at most in TITLE; CAUSE"
+def read_pending(path, key):
+    held = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"area_classes: FAIL {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0] != key:
+            continue
+        match = re.match(r"^([0-9][0-9,]*) inverters at most in (\w+);\s*\S", fields[1] if len(fields) > 1 else "")
+        if not match:
+            sys.exit(f"area_classes: FAIL {path} line {number} cannot be read: '{line}'")
+        held[match.group(2)] = int(match.group(1).replace(",", ""))
+    return held
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", required=True, help="TITLE=NETLIST, repeated")
     parser.add_argument("--out", required=True, help="table of every netlist")
     parser.add_argument("--max-inverters", action="append", default=[], help="TITLE=COUNT, a ceiling on inverters")
+    parser.add_argument("--pending", help="open items, whose row KEY may hold a miss of the ceiling at its figure")
+    parser.add_argument("--pending-key", default="area_classes", help="key of that row")
     args = parser.parse_args()
+    held = read_pending(args.pending, args.pending_key) if args.pending else {}
     ceilings = {}
     for item in args.max_inverters:
         title, _, count = item.partition("=")
@@ -256,12 +277,24 @@ def main():
                 verdict = "over" if inverters > ceiling else "within"
                 print(f"area_classes: {title}: {inverters} inverters, {verdict} the ceiling of {ceiling}")
                 if inverters > ceiling:
-                    over.append(title)
+                    over.append((title, inverters))
     if ceilings:
         print(f"area_classes: FAIL no netlist titled {', '.join(ceilings)} for its ceiling")
         sys.exit(1)
-    if over:
-        print(f"area_classes: FAIL inverters over the ceiling in {', '.join(over)}")
+
+    # A miss within the figure of its open item is reported as open; a worse one, or a row whose
+    # netlist is within its ceiling, fails
+    failed = [title for title, inverters in over if title not in held or inverters > held[title]]
+    for title, inverters in over:
+        if title in held and inverters <= held[title]:
+            print(f"area_classes: open {title}: {inverters} inverters, within the {held[title]} of the row "
+                  f"{args.pending_key}")
+    for title in held:
+        if title not in [name for name, _ in over]:
+            print(f"area_classes: FAIL {title} is within its ceiling, so the row {args.pending_key} must be removed")
+            failed.append(title)
+    if failed:
+        print(f"area_classes: FAIL inverters over the ceiling in {', '.join(failed)}")
         sys.exit(1)
     print(f"area_classes: PASS, written to {args.out}")
 

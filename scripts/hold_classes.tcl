@@ -122,10 +122,32 @@ if {$total == 0} {
     puts "hold_classes: FAIL no hold cells found, which a layout of this size cannot have"
     exit 1
 }
+
+# The open item "hold_classes  COUNT hold cells at most; CAUSE" may hold a miss of the ceiling at its figure
+set held ""
+if {[info exists ::env(HOLD_PENDING)]} {
+    set file [open $::env(HOLD_PENDING)]
+    foreach line [split [read $file] \n] {
+        if {[lindex [split [string trim $line]] 0] ne "hold_classes"} continue
+        if {![regexp {^hold_classes\s+([0-9][0-9,]*) hold cells at most;\s*\S} $line -> count]} {
+            puts "hold_classes: FAIL $::env(HOLD_PENDING) row cannot be read: '$line'"
+            exit 1
+        }
+        set held [string map {, ""} $count]
+    }
+    close $file
+}
 if {[info exists ::env(HOLD_MAX)]} {
-    if {$total > $::env(HOLD_MAX)} {
+    if {$total <= $::env(HOLD_MAX)} {
+        if {$held ne ""} {
+            puts "hold_classes: FAIL $total hold cells, within the ceiling of $::env(HOLD_MAX), so the row hold_classes must be removed"
+            exit 1
+        }
+        puts "hold_classes: $total hold cells, within the ceiling of $::env(HOLD_MAX)"
+    } elseif {$held ne "" && $total <= $held} {
+        puts "hold_classes: open $total hold cells, over the ceiling of $::env(HOLD_MAX), within the $held of the row hold_classes"
+    } else {
         puts "hold_classes: FAIL $total hold cells, over the ceiling of $::env(HOLD_MAX)"
         exit 1
     }
-    puts "hold_classes: $total hold cells, within the ceiling of $::env(HOLD_MAX)"
 }

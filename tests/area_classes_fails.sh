@@ -61,5 +61,26 @@ else
   failed=$((failed + 1))
 fi
 
+# Open items: a row at the figure holds the miss, a tighter or unreadable row fails, and so does a row
+# whose netlist is within its ceiling
+run_pending() {
+  local name=$1 ceiling=$2 pending=$3 want=$4 text=$5
+  local status=0
+  python3 "$root/scripts/area_classes.py" --netlist "good=$out/good.v" --max-inverters "good=$ceiling" \
+    --pending "$root/tests/cases/area_classes/$pending" --out "$out/$name.txt" > "$out/$name.log" 2>&1 || status=$?
+  if { [[ $want == pass && $status -eq 0 ]] || [[ $want == fail && $status -ne 0 ]]; } && grep -q "$text" "$out/$name.log"; then
+    echo "area_classes_fails: $name gives $want as it should: $(grep -E 'open|FAIL' "$out/$name.log" | head -1)"
+    passed=$((passed + 1))
+  else
+    cat "$out/$name.log"
+    echo "area_classes_fails: FAIL $name did not $want (exit $status)"
+    failed=$((failed + 1))
+  fi
+}
+run_pending pending_held 0 pending_held pass "open good: 1 inverters, within the 1 of the row area_classes"
+run_pending pending_tight 0 pending_tight fail "FAIL inverters over the ceiling in good"
+run_pending pending_unreadable 0 pending_unreadable fail "cannot be read"
+run_pending pending_clean 5 pending_held fail "must be removed"
+
 echo "area_classes_fails: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
