@@ -904,17 +904,13 @@ rising edges. No unit raises one of them in two consecutive cycles, and a
 pulse launched at the last edge of its region stays high until the region's
 next edge.
 
-From release 2.1 a read of ``DROPPED_WORDS``, ``DROPPED_SYMBOLS`` or
-``SYMBOL_COUNT`` clears the counter in its DECODE cycle, when the register
-unit loads the answer and acknowledges it (``req_valid`` and the access still
-live). The answer carries the count before the clear. An event in that cycle
-counts into the next interval, so the counter holds 1 after it, and a write
-to the counters has no effect. A word dropped in the cycle of a write of 1
-to ``STATUS`` leaves ``overflow`` set. The lane reset still clears
-everything. In release 2.0 a write cleared the counters and a host clear won
-over an event in the same cycle. The change was made in metal on the 2.0
-layout, as described in the run record "Counter change in metal on the
-2.0 layout".
+A read of ``DROPPED_WORDS``, ``DROPPED_SYMBOLS`` or ``SYMBOL_COUNT`` clears
+the counter in its DECODE cycle, when the register unit loads the answer and
+acknowledges it (``req_valid`` and the access still live). The answer
+carries the count before the clear. An event in that cycle counts into the
+next interval, so the counter holds 1 after it, and a write to the counters
+has no effect. A word dropped in the cycle of a write of 1 to ``STATUS``
+leaves ``overflow`` set. The lane reset still clears everything.
 
 ``sym_page`` is the active page XOR the
 pending swap, taken by the transform with ``fft_first``. A swap requested in

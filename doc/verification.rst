@@ -298,9 +298,9 @@ but no bench can withdraw a request in that cycle: the bridge's reset
 copies arrive on hclk edges, and the unit's hresetn sweep saw 60 reads
 acknowledged and cleared, 4 that left the count and none withdrawn at
 DECODE. A hand-made mutant without that term therefore survives both
-benches. And sign-off measured the twelve runs at 41 s in all on a loaded
-machine, over the 40 s that its bench check asks for; the counters run
-takes 9.1 s of them, most of it in loading every tone.
+benches. And the twelve runs take about 60 s in all at 625 ps and 120 s at
+six taps, over the 40 s that sign-off's bench check asks for: the clean-link
+run takes 23 s and 67 s of them.
 
 Six-tap lane (release 3.0)
 --------------------------

@@ -74,3 +74,7 @@ t6_signoff_first,rx_tone_lane,signoff,6,7.4,0.0,3.4,0,0,5032.1,65.18,28212,estim
 t6_signoff_first,rx_lane_t6,signoff,6,-500.5,,-125.1,,,13307,90.89,81621,estimate (typical view +10%),"signoff run -j 4 on the build of ad7c7c0: SIGNOFF FAIL, 20 passed; failed gatesim equiv rtl routing ir clocks electrical levels record, slack open; drop 1.85%; 195.1 mW all levels; 2914 s"
 t6_ci_ad7c7c0,both,ci,6,-508.6,,-124.0,1,18,,,,estimate (typical view +10%),".ci/run on a clean clone of ad7c7c0 with HOME unset: passed in 877 s beside a block sign-off run; final DEFs equal to the working build"
 t6_ci_29bcd39,both,ci,6,-508.6,,-124.0,1,18,,,,estimate (typical view +10%),".ci/run on a clean clone of 29bcd39 (outlines frozen): passed in 924 s beside the top's sign-off run; final DEFs unchanged"
+repairs_2_2_first,rx_lane,route,2,13.2,0.0,3.2,0,0,,,143185,estimate (typical view +10%),"the three repairs before the bridge's reset fixes, build of 2e3fa6a: flow's routed check; sign-off's record run then read shift hold -1.0 ps at SS at scan_in[1], the flow having read the constraints before the parasitics; stopped"
+repairs_2_2,rx_lane,route,2,17.7,0.0,3.2,0,0,,,143952,estimate (typical view +10%),"build of 170834d: flow's routed check after the ECO reads the constraints on the extracted wires; SLVT 18.04%; 2235 hold cells; flow 8 min 20 s"
+record_2_2,rx_lane,signoff,2,18.1,0.0,3.1,0,0,24885.8,59.19,143952,estimate (typical view +10%),"signoff run signoff/rx_lane.toml -j 4 --record on the build of 170834d: SIGNOFF PASS, 29 passed, 4554 s; power 160.79 mW; drop 2.15%; mutants 28/30 and 18/20; record of 16 figures"
+ci_b5adf11,both,ci,2,,,,,,,,,,".ci/run on a clean clone of b5adf11 with HOME unset beside the record run: function groups passed (two-tap 1141 s, six-tap 1426 s), six-tap layout passed in 1672 s, two-tap layout failed at 1136 s on the inverter ceiling, since listed"
