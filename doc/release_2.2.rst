@@ -83,9 +83,9 @@ Figures
    * - SLVT share (at most 25%)
      - 19.95%
      - 18.04%
-   * - workload power at 1.6 GHz
-     - 158.1 mW
-     - 160.8 mW (estimate)
+   * - workload power at 1.6 GHz and 1.47 GHz
+     - 158.1 mW; 154.1 mW
+     - 160.8 mW; 156.8 mW (estimates)
    * - static drop at the bumps, worst rail
      - 2.15%
      - 2.15% (estimate)
@@ -104,10 +104,12 @@ Known limits
   against release 1.2's 22,965. The repairs add logic to the LMS update and
   the bridge, and the ECO now repairs the ports against the reference that
   sign-off picks. Both stand in ``tb/pending`` with these figures.
-* Sign-off's timing, power and ir at 680 ps were not run on this layout, so
-  the 1.47 GHz power and its ceiling of 156.0 mW are not measured for 2.2.
-  The bench from 20 more random starts on the gate-level netlists was not
-  run either.
+* Sign-off's timing, power and ir at 680 ps passed on the same layout (10
+  checks; setup +69.0 ps at SS, hold +3.1 ps at FF, drop 2.12%), but the
+  workload draws 156.8 mW at 1.47 GHz, 0.8 mW over the 156.0 mW of the
+  targets (estimate). It stands in ``tb/pending``.
+* The bench from 20 more random starts on the gate-level netlists was not
+  run.
 * ``make signoff`` was not run in a new empty clone for this release.
 * The bench's twelve runs take about 60 s at 625 ps, over the 40 s that
   sign-off's bench check asks for (a note, not a failure). The clean-link run

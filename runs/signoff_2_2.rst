@@ -102,5 +102,13 @@ fixes, which touch none of their units). Two of the project's ceilings are
 missed and listed open: 2,235 hold cells (at most 2,200) and 23,473
 inverters at synthesis (at most 22,965).
 
-Not run on this build: sign-off's timing, power and ir at 680 ps, and the
-bench from 20 more random starts on the gate-level netlists.
+Other grade
+-----------
+
+``make signoff-other-grade`` (sign-off's timing, power and ir at 680 ps on the
+same layout) passed its 10 checks: setup +69.0 ps at SS, hold +3.1 ps (func)
+and +3.2 ps (shift) at FF, drop 2.12%, and 156.78 mW on the workload, which
+is 0.8 mW over the 156.0 mW of the targets and stands open.
+
+Not run on this build: the bench from 20 more random starts on the
+gate-level netlists.
