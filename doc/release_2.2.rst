@@ -44,8 +44,9 @@ figures written to ``runs/signoff.csv`` (commit 70a1072). Slack passed all
 36 items, the bench 18 of 18 with 36.00 cycles a symbol, the gate-level
 bench 24 of 24, coverage, mutants (28 of 30, and 18 of 20 in the control
 logic), crossings, equivalence, electrical, clocks, drop, DRC, LVS, goals
-and the three faults. ``signoff run --release`` on the same build is
-recorded in the run record "Layout and sign-off of release 2.2".
+and the three faults. ``signoff run signoff/rx_lane.toml -j 4 --release`` on
+the same build then gave SIGNOFF PASS, with 30 checks passed and the record
+18 of 18, so 2.2 is signed off at 625 ps.
 
 On the same build the project's own checks passed: the routed check (0
 failed in func and shift), the trunk report, scan shift through all 16

@@ -79,3 +79,4 @@ repairs_2_2,rx_lane,route,2,17.7,0.0,3.2,0,0,,,143952,estimate (typical view +10
 record_2_2,rx_lane,signoff,2,18.1,0.0,3.1,0,0,24885.8,59.19,143952,estimate (typical view +10%),"signoff run signoff/rx_lane.toml -j 4 --record on the build of 170834d: SIGNOFF PASS, 29 passed, 4554 s; power 160.79 mW; drop 2.15%; mutants 28/30 and 18/20; record of 16 figures"
 ci_b5adf11,both,ci,2,,,,,,,,,,".ci/run on a clean clone of b5adf11 with HOME unset beside the record run: function groups passed (two-tap 1141 s, six-tap 1426 s), six-tap layout passed in 1672 s, two-tap layout failed at 1136 s on the inverter ceiling, since listed"
 ci_70a1072,both,ci,2,,,,,,,,,,".ci/run on a clean clone of 70a1072 with HOME unset beside the release run: passed in 1847 s; two-tap function 1235 s, two-tap layout 1425 s, six-tap function 1544 s, six-tap layout 1847 s"
+release_2_2,rx_lane,signoff,2,18.1,0.0,3.1,0,0,24885.8,59.19,143952,estimate (typical view +10%),"signoff run signoff/rx_lane.toml -j 4 --release on the build of 170834d: SIGNOFF PASS, 30 passed, record 18 of 18, 4890 s; 680 ps timing, power and ir 10 passed, 156.78 mW"

@@ -102,6 +102,19 @@ fixes, which touch none of their units). Two of the project's ceilings are
 missed and listed open: 2,235 hold cells (at most 2,200) and 23,473
 inverters at synthesis (at most 22,965).
 
+Release run
+-----------
+
+``signoff run signoff/rx_lane.toml -D grade=625 -j 4 --release`` on the same
+build, beside continuous integration and the 680 ps run, took 4,890 s::
+
+    PASS  faults       3 of 3 items passed, 390 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal the record's: setup +18.1 ps at SS, hold +3.1 ps at FF,
+160.79 mW.
+
 Other grade
 -----------
 
