@@ -18,7 +18,7 @@ slack in shift alone::
 
 The flow's routed check read +6.4 ps on the same pin. The scan ports' budget
 counts from the register nearest scan_clk's mean arrival, which the sign-off
-helper in the SDC picks when the SDC is read. The ECO stage and the routed
+procedure in the SDC picks when the SDC is read. The ECO stage and the routed
 check read the SDC before the SPEF, so they picked that register on wires
 without resistance. Read after the SPEF, the routed check gave -1.3 ps and
 -4.1 ps, within 0.4 ps of sign-off. Both now read the SDC after the
