@@ -289,6 +289,13 @@ gatesim-starts:
 gatesim-starts-fails:
 	bash tests/gatesim_starts_fails.sh
 
+# The clean-link run at another tap count, on the RTL and on the fault that rounds the LMS steps down
+LINK_TAPS ?= 7
+.PHONY: link-taps
+link-taps:
+	bash tests/run_link_taps.sh $(LINK_TAPS)
+	bash tests/run_link_taps.sh $(LINK_TAPS) tests/cases/fault_lms_round_down.patch
+
 # Sign-off's function checks on the RTL
 FUNCTION_JOBS ?= 8
 function:
@@ -317,7 +324,7 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/rx_lane.toml -D grade=$(GRADE) -j 4 --release $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-other-grade check-route scan-shift-routed reset-check equivalence hold-classes area-classes \
-	  mutant-proofs unit-mutants gatesim-starts || status=1; \
+	  mutant-proofs unit-mutants gatesim-starts link-taps || status=1; \
 	exit $$status
 
 # Timing, power and drop of the same layout at the other grade, in a folder of its own. An --only run

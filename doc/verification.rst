@@ -247,6 +247,14 @@ gap lengths and the symbol phases. ``offsets`` without a seed runs seed 1
 and then, after a reset of all three domains, seed 2, each with the
 generator of its seed.
 
+``make link-taps`` runs ``link`` at seven taps, the largest count that the
+specification accepts (``LINK_TAPS`` picks another). It builds a copy of
+``rtl/`` whose lane has that many taps, with ``RX_TAPS`` set to match in the
+bench, and then the same copy with ``tests/cases/fault_lms_round_down.patch``,
+which drops the round bit of the w and b steps. The first run must pass and
+the second must fail. The target runs in ``make signoff``, since each build
+takes about ten minutes.
+
 Statistics counters
 -------------------
 

@@ -41,8 +41,31 @@ sent and the tail taps to stay within 300 of 0.
      - no wrong word; tail taps within 29 of 0 (T = 2) and 161 (T = 6)
 
 The "before" runs used copies of the old RTL and model in a build folder. The
-word totals count 762 bits a symbol in 64-bit words. A seven-tap build was not
-made, so T = 7 is not checked.
+word totals count 762 bits a symbol in 64-bit words.
+
+At T = 7, the largest tap count that the specification accepts, ``make
+link-taps`` builds a copy of the RTL whose lane has seven taps (46 memories)
+and runs the link there, then the same copy with
+``tests/cases/fault_lms_round_down.patch``, which drops the round bit of the
+w and b steps and so restores the old rounding. On the RTL of 170834d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, T = 7
+     - With the fault
+     - RTL
+   * - ``STEP`` 0xA8, 600 symbols
+     - 4,638 of 7,143 words wrong, tail tap 467, error power of 12
+       symbols from 24.2e6 to 2.2e9
+     - no wrong word, tail taps within 25 of 0
+   * - ``STEP`` 0x88, 9,000 symbols
+     - 270 of 107,156 words wrong, tail tap 3,349
+     - no wrong word, tail taps within 145 of 0
+
+The run on the RTL took 68 s and each build about 10 minutes at four jobs.
+With the fault the bench also reports the error power against the model
+(41 failures).
 
 ERROR answers for writes that were performed
 --------------------------------------------
