@@ -52,9 +52,10 @@ On the same build the project's own checks passed: the routed check (0
 failed in func and shift), the trunk report, scan shift through all 16
 chains, the four-state reset check on the RTL and the netlist, equivalence
 of the final netlist with the RTL, ``make views`` and the unit benches at
-both grades. The mutant proofs and the unit benches on their mutants passed
-on the RTL before the bridge's last two reset fixes, which touch none of
-their units. The hold-cell and inverter counts are over their ceilings and
+both grades. The mutant proofs (4 of 4) and the unit benches on their
+mutants (7 of 7) passed on the released RTL, the bench passed from 20 more
+random starts on both netlists of the release run (480 of 480), and the
+clean link passed at seven taps. The hold-cell and inverter counts are over their ceilings and
 stand open (see below).
 
 Figures
@@ -109,14 +110,10 @@ Known limits
   checks; setup +69.0 ps at SS, hold +3.1 ps at FF, drop 2.12%), but the
   workload draws 156.8 mW at 1.47 GHz, 0.8 mW over the 156.0 mW of the
   targets (estimate). It stands in ``tb/pending``.
-* The bench from 20 more random starts on the gate-level netlists was not
-  run.
 * ``make signoff`` was not run in a new empty clone for this release.
 * The bench's twelve runs take about 60 s at 625 ps, over the 40 s that
   sign-off's bench check asks for (a note, not a failure). The clean-link run
   takes 23 s of them.
-* A seven-tap build was not made, so the clean-link case is not checked at
-  T = 7.
 * The survivors of sign-off's mutant check are 6, 26, 105 and 106. The unit
   benches catch 6 and 106, and ``make mutant-proofs`` proves 26 and 105 equal
   to the original for their unit.

@@ -78,5 +78,18 @@ from seeds 4 to 23::
 
 No start failed after the reset had acted, so the lane needed no change.
 
+Release 2.2
+-----------
+
+The release run of the build of 170834d (see the run record "Layout and
+sign-off of release 2.2") passed all 96 gate-level runs of its twelve bench
+runs, the clean link and the reset sweep among them. ``make gatesim-starts``
+then ran the twelve on both of its netlists from seeds 4 to 23, eight at a
+time beside a sign-off run::
+
+    gatesim_starts: 480 passed, 0 failed of 480 in 1258 s
+    gatesim_starts: synth: 240 passed, 0 failed
+    gatesim_starts: final: 240 passed, 0 failed
+
 Not run: starts beyond seed 23, and runs with a timing annotation, which
 sign-off's gate-level simulation does not make either.

@@ -96,9 +96,13 @@ shift (func SS setup +17.7 ps, FF hold +3.2 ps), no router marker, trunk
 report PASS (insertion 299.3 ps at SS, setup skew 46.8 ps and hold skew
 46.0 ps at SS), scan shift through all 16 chains, reset check, equivalence
 EQUIVALENT, ``make views`` PASS (every view read back, the timing models
-within tolerance of flat timing), mutant proofs 4 of 4 and unit
-benches on their mutants 7 of 7 (both on the RTL before the bridge's reset
-fixes, which touch none of their units). Two of the project's ceilings are
+within tolerance of flat timing), mutant proofs 4 of 4 (73 s) and unit
+benches on their mutants 7 of 7 (36 s), both on the released RTL, and
+``make link-taps`` (the clean link at seven taps passes, and fails with the
+rounding fault). ``make gatesim-starts`` ran the release run's twelve bench
+runs on both of its netlists from seeds 4 to 23: 480 of 480 passed in
+1,258 s (see the run record "Gate-level simulation from random starts").
+Two of the project's ceilings are
 missed and listed open: 2,235 hold cells (at most 2,200) and 23,473
 inverters at synthesis (at most 22,965).
 
