@@ -58,6 +58,15 @@ random starts on both netlists of the release run (480 of 480), and the
 clean link passed at seven taps. The hold-cell and inverter counts are over their ceilings and
 stand open (see below).
 
+``make signoff`` of commit 7249aca in a new empty clone with no home folder
+then rebuilt the layout from its synthesis and ran every check again. It
+ended with exit 0 after 8,176 s. The ``--release`` run gave SIGNOFF PASS
+(30 passed, record 18 of 18) with the record's figures (setup +18.1 ps at
+SS, hold +3.1 ps at FF, 160.79 mW), the 680 ps run passed its 10 checks
+(setup +69.0 ps, 156.78 mW), and every own check passed, the bench from 20
+more random starts with 480 of 480 runs. That commit changes no RTL, script
+or constraint of 170834d's build.
+
 Figures
 -------
 
@@ -110,7 +119,6 @@ Known limits
   checks; setup +69.0 ps at SS, hold +3.1 ps at FF, drop 2.12%), but the
   workload draws 156.8 mW at 1.47 GHz, 0.8 mW over the 156.0 mW of the
   targets (estimate). It stands in ``tb/pending``.
-* ``make signoff`` was not run in a new empty clone for this release.
 * The bench's twelve runs take about 60 s at 625 ps, over the 40 s that
   sign-off's bench check asks for (a note, not a failure). The clean-link run
   takes 23 s of them.

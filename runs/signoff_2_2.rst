@@ -127,5 +127,26 @@ same layout) passed its 10 checks: setup +69.0 ps at SS, hold +3.1 ps (func)
 and +3.2 ps (shift) at FF, drop 2.12%, and 156.78 mW on the workload, which
 is 0.8 mW over the 156.0 mW of the targets and stands open.
 
-Not run on this build: the bench from 20 more random starts on the
-gate-level netlists.
+New clone
+---------
+
+``make signoff`` of commit 7249aca, in a new empty clone with no home folder
+and its own build folder, rebuilt the layout from synthesis and ran the
+``--release`` run, the 680 ps run and every own check. 7249aca changes no
+RTL, script or constraint of the build of 170834d. It ended with exit 0
+after 8,176 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1035 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rx_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff-other-grade: PASS timing, power and ir at 680 ps
+    gatesim_starts: 480 passed, 0 failed of 480 in 1109 s
+    run_link_taps: PASS clean link at 7 taps
+    run_link_taps: PASS the link run fails at 7 taps with fault_lms_round_down.patch
+
+The figures equal the record's: 143,952 placed cells, setup +18.1 ps at SS,
+hold +3.1 ps at FF, 160.79 mW and a drop of 2.15% at 625 ps, and setup
++69.0 ps and 156.78 mW at 680 ps. The routed check, trunk report, scan
+shift, reset check, equivalence, class counts, mutant proofs and unit
+benches on their mutants passed as well.
