@@ -83,3 +83,4 @@ release_2_2,rx_lane,signoff,2,18.1,0.0,3.1,0,0,24885.8,59.19,143952,estimate (ty
 gatesim_starts_2_2,rx_lane,gatesim,2,,,,,,,,143952,,"make gatesim-starts on both netlists of the release run of 170834d, seeds 4 to 23: 480 of 480 passed in 1258 s"
 link_taps_t7,rx_lane,bench,7,,,,,,,,,,"make link-taps on the RTL of 170834d: no wrong word at STEP 0xA8 (600 symbols) and 0x88 (9000 symbols); with the rounding fault 4638 of 7143 words wrong at 0xA8 and 270 of 107156 at 0x88, so the run fails as it must"
 make_signoff_7249aca,rx_lane,signoff,2,18.1,0.0,3.1,0,0,24885.8,59.19,143952,estimate (typical view +10%),"make signoff of 7249aca in a new empty clone with HOME unset: signoff run --release SIGNOFF PASS, 30 passed, record 18 of 18; 680 ps timing, power and ir 10 passed, 156.78 mW; own checks passed, gatesim_starts 480 of 480, link-taps passed; exit 0 after 8176 s"
+ci_7249aca,both,ci,2,,,,,,,,,,".ci/run on a clean clone of 7249aca with HOME unset and nothing else running: passed in 1307 s; two-tap layout 973 s, two-tap function 987 s, six-tap function 1268 s, six-tap layout 1307 s"
